@@ -13,7 +13,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Only faults shown by a failing case were kept. A
-second review of the plan found cases S1 to S5. Each finding below gives the
+second review of the plan found cases S1 to S5, and a review of the changed
+floorplan (unturned bank macros) found cases U1 to U7. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the
 testbench run or flow run that covers it. Bench runs are named by their
 plusargs (``test=workload`` and so on).
@@ -87,3 +88,35 @@ S5    serious   A core reset withdraws reg_ack while req    reg_ack and reg_rdat
                 is high; a fast host's next write can be    reset; an ack given stays until req falls;
                 taken as already acknowledged               no new ack during reset (spec 5.3)
 ====  ========  ==========================================  ==========================================  =====================================
+
+The bank macros were turned 90 degrees in the first floorplan. Their met4
+data pins then ran across met4's preferred direction, and the first detailed
+route left 739 violations, 698 of them at those pins (run R4). The macros now
+stand unturned (specification section 10.2), and the review of that change
+found the cases listed in the table below.
+
+====  ========  ==========================================  ==========================================  =====================================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  =====================================
+U1    serious   With both quads in one orientation, bank    Bank A mirrored in y; both taps stand       scripts/clock_report.tcl on the
+                A's tap lies 1,057 um west of the trunk     374 um either side of the trunk, and the    routed layout (3.0 ns at ss)
+                and its far clock pin 3.38 mm from the      far pins of both quads 2.7 mm from the
+                root; the 3.0 ns cap fails                  root
+U2    serious   Every net between a data channel and the    Track budget given in section 10.2 (about   Global-route congestion check of the
+                logic passes a gap or a die margin; the     78 nets a bank against about 340 vertical   route stage, which stops on overflow
+                plan counts none                            tracks over all gaps and margins)           away from a macro edge
+U3    minor     A 150 um dout0 wire on met3 alone is about  The limit is the 27.6 fF load; the flow's   Sign-off electrical check
+                32 fF, over the 27.6 fF limit               repair holds each dout0 net to it           (capacitance)
+U4    minor     addr0 and wmask0 have a 0.04 ns slew limit  The pins are held to the SDC's limit and    Sign-off timing check, with the
+                that no cell meets                          listed as macro pins in sign-off            macro pins listed
+U5    minor     Bank A's west column faced its live         Bank A mirrored in y (U1); only port 1      scripts/check_floorplan.tcl (bank_a,
+                control pins, clk0 among them, onto the     tie pins face the die edges                 tie_margin)
+                13.8 um die margin
+U6    minor     addr1[8:7] lie on the data edge and the     Tie cells are placed beside each pin by     Sign-off DRC and LVS on the routed
+                lower row's clk1 and addr1[1:0] face the    the flow's tie repair; the south margin     layout
+                south margin                                keeps 13.6 um
+U7    minor     The block takes the whole 3% drop, and      The locked limit of 3% per rail is this     Sign-off IR-drop check
+                the channel rows are fed only through       level's; the met5 pairs at 27.2 um cross
+                long met1 rails                             the channels too (four pairs each)
+====  ========  ==========================================  ==========================================  =====================================
+

@@ -571,25 +571,41 @@ The arrangement follows the data flow.
 
 - The two snapshot banks stand along the south edge as two quads, bank A at
   the south-west and bank B at the south-east. Each quad has two columns of
-  two macros turned 90 degrees, 953 um wide and 1,426 um tall, with the data
-  pins of the two columns facing a vertical channel of 120 um and the control
-  pins facing a 60 um row gap. Each bank's read mux and capture register sit
-  in its channel at the row gap, so that no snapshot read wire is longer than
-  about 0.8 mm.
+  two unturned macros, 1,379 um wide and 955 um tall. In each column the
+  lower macro's data edge faces up and the upper one's down, onto a
+  horizontal data channel of 122 um between the rows (bank B: MX below, R0
+  above; bank A mirrored in y: R180 below, MY above). Both columns of a quad
+  keep the same orientation, so that bit ``i`` of the two columns lies 696 um
+  apart for every bit. Each bank's read mux, capture register and input
+  registers sit in its data channel, so that no snapshot read wire is longer
+  than about 0.4 mm.
+- Bank A's west column stands at the west core edge and bank B's east column
+  at the east core edge. The columns of a quad are 12.88 um apart, and the
+  quads 51.52 um apart. The port 0 control pins (on a short edge, within
+  185 um of the data edge) of every bank macro face one of these three gaps,
+  and only port 1 tie pins face the die edges. The middle gap carries the
+  core_clk trunk to both data channels and the scan ports, and keeps rows for
+  the trunk stages. Every net between a data channel and the logic above
+  passes through a gap or a die margin, because the macros obstruct met1 to
+  met4. Per bank about 46 nets enter (write data, address, selects) and 32
+  leave (the capture register), against about 170 vertical tracks in the
+  middle gap, 40 in each narrow gap and 45 in each die margin.
 - The channel table stands at the north edge beside the register-port pins,
   with its capture register at its data edge.
-- The replay lanes occupy the middle band above the two channel mouths, around
+- The replay lanes occupy the band above the two quads, around
   the broadcast register. marker_gen and the marker FIFOs lie west of the
   lanes, and stat_unit, sequencer and reg_port north of them near the table.
 - The front-end pins and logic lie on the west edge in the band above bank A,
   between about 1.6 and 2.0 mm up, with the eight capture flops within about
   50 um of their pins.
 
-Macros keep a 10 um halo and sit on the placement grid. Where unused-port tie
-pins face the die edge, at least 10 um of routing margin is left. Channels
-between facing macros carry soft placement blockages, except where the read
-mux, capture registers and read-data repeaters are placed. Pins are placed by
-script on met2 and met3, on the edges given in the interface description.
+Macros keep a 10 um halo and sit on the placement grid, and no row reaches
+into a halo. Where unused-port tie pins face the die edge, at least 10 um of
+routing margin is left. The macros stand unturned because the data pins of a
+turned macro are met4 stubs across the preferred direction of met4, which the
+detailed router could not reach cleanly (698 of 739 violations of the first
+routed layout lay at those pins). Pins are placed by script on met2 and met3,
+on the edges given in the interface description.
 
 11. Clock trees
 ===============
@@ -600,7 +616,8 @@ north midpoint to the far clock corner of a bank quad is about 2.5 mm. The
 mux, four clkbuf_16 stages of the trunk, a unit gate and a leaf buffer give
 about 2.8 ns at ss and 2.9 ns with the 5% derate, inside the 3.0 ns cap only
 if the trunk runs straight. The trunk is therefore built by script from the
-root to each quad and to the logic regions, unit clock gates sit at the heads
+root down the middle gap and along each data channel to a tap at the centre
+of the quad's four macro clock pins, and to the logic regions. Unit clock gates sit at the heads
 of their branches, and nothing gates the macro clock pins or the bank capture
 registers (those use a data enable). Skew is held to 0.6 ns over every
 register and macro clock pin, and the macros are balanced with the registers
@@ -623,10 +640,9 @@ capture report gives the spread per edge and over all eight paths.
 The grid has met1 followpins, met4 vertical straps and met5 horizontal
 straps, and met5 carries no signal. Each macro's ring has met4 bars on its
 short sides and met3 bars on its long sides, with met4 obstructed over the
-met3 bars. On the turned bank macros the met4 bars run horizontally, so a
-macro grid places a met5 strap exactly over each bar and joins it to the core
-grid in the channels. The unturned channel table is crossed by the ordinary
-met5 straps. For the static drop the met5 straps are fed at their ends on the
+met3 bars. Every macro stands unturned, so its met4 bars run upright and
+every met5 strap that crosses the macro lands on them through a macro grid.
+For the static drop the met5 straps are fed at their ends on the
 west and east edges, where the chip grid joins them, and each macro adds 6 mW.
 The limit is 3% of the supply per rail. The macros have no characterized
 power, so every drop figure is an estimate.

@@ -147,12 +147,14 @@ move_loads $fe_root $fe_net [concat $trunk_cells [lmap pin $capture_clock {$pin 
 # ===========================================================================
 # Trunk to the bank quads
 # ===========================================================================
-# The trunk runs straight down the middle band from the root to the height
-# of the row gaps, then west and east along the gaps to the crossing of
-# channel and gap in each quad, where the four SRAM clock pins hang on one
-# tap. It is built from clkinv_16 stages at most trunk_pitch apart, an even
-# number to each tap counting the root beside the mux: at ss such a stage
-# drives 600 um in 0.22 ns, where a clkbuf_16 takes 0.41 ns.
+# The trunk runs straight down from the root through the middle gap between
+# the quads to the height of the data channels, then west and east along
+# the channels to each quad's tap, where its four SRAM clock pins hang. The
+# tap stands at the centre of those four pins, half-way between the quad's
+# two columns, so that the four wires from it are equal. It is built from
+# clkinv_16 stages at most trunk_pitch apart, an even number to each tap
+# counting the root beside the mux: at ss such a stage drives 600 um in
+# 0.22 ns, where a clkbuf_16 takes 0.41 ns.
 set trunk_pitch 600.0
 
 proc quad_of {bank} {
@@ -163,6 +165,20 @@ proc quad_of {bank} {
     set y0 [tcl::mathfunc::min {*}[lmap box $boxes {um [$box yMin]}]]
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes {um [$box yMax]}]]
     return [list $x0 $y0 $x1 $y1]
+}
+
+# Centre of a quad's four SRAM clock pins
+proc tap_of {bank} {
+    set xs {}
+    set ys {}
+    foreach inst [get_cells -hierarchical u_bank_${bank}*/u_macro] {
+        set box [[[$::block findInst [get_full_name $inst]] findITerm clk0] getBBox]
+        lappend xs [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        lappend ys [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    }
+    if {[llength $xs] != 4} { error "bank $bank has [llength $xs] SRAM clock pins, not 4" }
+    return [list [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / 4.0}] \
+                 [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / 4.0}]]
 }
 
 proc run_steps {x0 y0 x1 y1} {
@@ -182,9 +198,9 @@ proc run {prefix steps x0 y0 x1 y1 input_net} {
 
 set quad_a [quad_of a]
 set quad_b [quad_of b]
-set gap_y  [expr {([lindex $quad_a 1] + [lindex $quad_a 3]) / 2.0}]
-set tap_ax [expr {([lindex $quad_a 0] + [lindex $quad_a 2]) / 2.0}]
-set tap_bx [expr {([lindex $quad_b 0] + [lindex $quad_b 2]) / 2.0}]
+lassign [tap_of a] tap_ax tap_ay
+lassign [tap_of b] tap_bx tap_by
+set gap_y [expr {($tap_ay + $tap_by) / 2.0}]
 
 set down_steps [run_steps $mux_x $mux_y $mux_x $gap_y]
 set a_steps    [run_steps $mux_x $gap_y $tap_ax $gap_y]
@@ -623,6 +639,23 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 puts [format "capture branch: %d delay stages, clock %.3f ns against a tree mean of %.3f ns at ss" \
     $capture_stages [capture_mean] $tree_mean]
+
+# Later repair must not resize or buffer the matched cells, or the data and
+# clock branches no longer track.
+set matched 0
+foreach inst [$block getInsts] {
+    if {![string match fe_clk_capture* [$inst getName]] && ![string match fe_data_capture_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} { $net setDoNotTouch 1 }
+    }
+    incr matched
+}
+if {$matched != 9 * ($capture_stages + 1)} {
+    error "found $matched matched capture cells, not [expr {9 * ($capture_stages + 1)}]"
+}
+puts "capture branch: $matched cells and their output nets held against repair"
 
 check_placement -verbose
 

@@ -39,21 +39,15 @@ foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed_nets }
 }
 
-set source flow
+set source signoff
 foreach {scene corner} {ss ss_100C_1v60 ff ff_n40C_1v95} {
     set flow_spef($scene)    $build_dir/8_eco_$scene.spef
     set signoff_spef($scene) $::env(SIGNOFF_DIR)/parasitics/$corner.spef
     if {![file exists $flow_spef($scene)]} { error "no parasitics at $flow_spef($scene)" }
-    if {![file exists $signoff_spef($scene)]} {
+    if {![file exists $signoff_spef($scene)]
+            || [file mtime $signoff_spef($scene)] <= [file mtime $flow_spef($scene)]
+            || [exec grep -c {^\*D_NET} $signoff_spef($scene)] != $routed_nets} {
         set source flow
-        break
-    }
-    set spef_nets [exec grep -c {^\*D_NET} $signoff_spef($scene)]
-    if {[file mtime $signoff_spef($scene)] > [file mtime $flow_spef($scene)] && $spef_nets == $routed_nets} {
-        set source signoff
-    } else {
-        set source flow
-        break
     }
 }
 

@@ -94,22 +94,26 @@ puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, 
 # ===========================================================================
 # Macros
 # ===========================================================================
-# The banks stand as two quads along the south edge, turned so that the
-# data pins of both columns face a vertical channel and the control pins
-# face the gap between the rows. Position and orientation follow the
-# macro's place in the quad: lower or upper row, west or east column.
-set channel   120.0
-set row_gap    60.0
-set halo       10.0
-set sram_w    416.54
-set sram_h    683.1
-
-array set quad_orient {
-    lower,west  MYR90
-    upper,west  R90
-    lower,east  R270
-    upper,east  MXR90
-}
+# The banks stand as two quads along the south edge, bank A at the west and
+# bank B at the east, each two columns of two macros. The macros are
+# unturned: their port 0 data pins are upright met4 stubs on one long edge,
+# which the detailed router reaches on its preferred direction. In each
+# column the lower macro's data edge faces up and the upper one's down, onto
+# a horizontal data channel between the rows, where the bank's read mux,
+# capture register and input registers go. Both columns of a quad keep the
+# same orientation, so that bit i of the two columns lies the same distance
+# apart for every bit.
+#
+# Bank A is mirrored in y against bank B, so that the port 0 control pins
+# (clk0, csb0, web0, addr0[8:2], on a short edge within 185 um of the data
+# edge) of both quads face the gaps towards the middle, and only port 1
+# tie pins face the die edges. The quads' clock taps then stand the same
+# distance either side of the trunk.
+set data_channel 122.0
+set narrow_gap    12.88
+set halo          10.0
+set sram_w       683.1
+set sram_h       416.54
 
 proc snap {value origin pitch} {
     return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
@@ -128,12 +132,22 @@ proc place_sram {name x y orient} {
 }
 
 set lower_y $core_y0
-set upper_y [snap [expr {$core_y0 + $sram_h + $row_gap}] $core_y0 $row_height]
+set upper_y [snap [expr {$core_y0 + $sram_h + $data_channel}] $core_y0 $row_height]
 
 set a_west_x $core_x0
-set a_east_x [snap [expr {$a_west_x + $sram_w + $channel}] $core_x0 $site_width]
+set a_east_x [snap [expr {$a_west_x + $sram_w + $narrow_gap}] $core_x0 $site_width]
 set b_east_x [snap_down [expr {$core_x1 - $sram_w}] $core_x0 $site_width]
-set b_west_x [snap_down [expr {$b_east_x - $channel - $sram_w}] $core_x0 $site_width]
+set b_west_x [snap_down [expr {$b_east_x - $narrow_gap - $sram_w}] $core_x0 $site_width]
+if {$b_west_x - ($a_east_x + $sram_w) < 2.0 * $halo + 14.0} {
+    error [format "middle gap %.2f um leaves no row between the halos" [expr {$b_west_x - $a_east_x - $sram_w}]]
+}
+
+array set orient {
+    a,lower R180
+    a,upper MY
+    b,lower MX
+    b,upper R0
+}
 
 set quads [list \
     a $a_west_x $a_east_x \
@@ -146,53 +160,23 @@ foreach {bank west_x east_x} $quads {
         lassign [split $slot ,] row column
         set x [expr {$column eq "west" ? $west_x : $east_x}]
         set y [expr {$row eq "lower" ? $lower_y : $upper_y}]
-        place_sram $name $x $y $quad_orient($slot)
+        place_sram $name $x $y $orient($bank,$row)
     }
 }
 
 # The channel table stands unturned at the north edge, east of the core_clk
 # pin, its data pins facing the logic and its clock pin facing the root.
 set table_x [snap [expr {$die_width / 2.0 + 100.0}] $core_x0 $site_width]
-set table_y [snap_down [expr {$core_y1 - $sram_w}] $core_y0 $row_height]
+set table_y [snap_down [expr {$core_y1 - $sram_h}] $core_y0 $row_height]
 place_sram u_table/u_macro $table_x $table_y R0
 
 # ===========================================================================
 # Rows, halos and taps
 # ===========================================================================
+# The narrow gaps are less than two halos wide and keep no row; the middle
+# gap keeps rows of at least 14 um, which get taps.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $halo -halo_width_y $halo
-
-# ===========================================================================
-# Channel keep-outs
-# ===========================================================================
-# The placer would fill the channels between facing macros, and routing
-# then overflows at their mouths. Soft blockages keep global placement out
-# except at the crossing of channel and row gap, where the read mux, the
-# capture register and the macro input registers go. Repair buffers may
-# still be legalized inside, which the dout repeaters need.
-set window_half_height 80.0
-set row_gap_open      200.0
-
-proc soft_blockage {x0 y0 x1 y1} {
-    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-    $blockage setSoft
-}
-
-set gap_bottom [expr {$lower_y + $sram_h + $halo}]
-set gap_top    [expr {$upper_y - $halo}]
-set gap_centre [expr {($gap_bottom + $gap_top) / 2.0}]
-set quad_top   [expr {$upper_y + $sram_h}]
-
-foreach {bank west_x east_x} $quads {
-    set channel_x0 [expr {$west_x + $sram_w + $halo}]
-    set channel_x1 [expr {$east_x - $halo}]
-    set window_y0  [expr {$gap_centre - $window_half_height}]
-    set window_y1  [expr {$gap_centre + $window_half_height}]
-    soft_blockage $channel_x0 $lower_y   $channel_x1 $window_y0
-    soft_blockage $channel_x0 $window_y1 $channel_x1 $quad_top
-    soft_blockage $west_x $gap_bottom [expr {$channel_x0 - $row_gap_open}] $gap_top
-    soft_blockage [expr {$channel_x1 + $row_gap_open}] $gap_bottom [expr {$east_x + $sram_w}] $gap_top
-}
 
 # ===========================================================================
 # Pins

@@ -6,6 +6,8 @@
 # midpoint of the edge (east positive), on the west edge from the die's
 # south edge. A bus takes one row, its bits in ascending order at the pitch.
 # Vertical layers serve the north and south edges, horizontal the west.
+# The scan ports lie within the middle gap between the two bank quads, the
+# only way north from the south edge between the macros.
 
 #   port            edge    layer  position   pitch
 set pin_table {
@@ -31,9 +33,9 @@ set pin_table {
     status_alarm    north   met2   -388.0     0.0
     status_overrun  north   met2   -392.0     0.0
 
+    scan_in         south   met2    -12.0     0.92
+    scan_mode       south   met2     -3.68    0.0
     scan_clk        south   met2      0.0     0.0
-    scan_mode       south   met2    -10.0     0.0
-    scan_en         south   met2     10.0     0.0
-    scan_in         south   met2   -100.0     8.0
-    scan_out        south   met2     30.0     8.0
+    scan_en         south   met2      3.68    0.0
+    scan_out        south   met2      5.52    0.92
 }

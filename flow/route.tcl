@@ -28,12 +28,20 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# The lower bank row ends 0.2 um below a boundary of the 6.9 um gcells, so
-# the gcells that hold its control pins have no capacity, and every pin
-# there counts as overflow, in that gcell or the one below, that the
-# detailed router never meets: it reaches the pins from the row gap.
-# Overflow within one gcell of a macro edge is accepted, and any other
-# stops the stage.
+# A gcell cut by a macro edge keeps only the capacity of its free part, and
+# the data pins of a bank row lie in that gcell. The 6.9 um gcell grid is
+# shifted so that the lower row's data edge lies 0.8 um above a gcell
+# boundary, which leaves the upper row's data edge 1.38 um below one.
+# Overflow within one gcell of a macro edge is accepted, because the
+# detailed router reaches those pins from the channel, and any other stops
+# the stage.
+set gcell 6.9
+set lower_tops [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] && [string match u_bank_* [$inst getName]] ? [[$inst getBBox] yMax] : [continue]}}]
+set lower_top [expr {[tcl::mathfunc::min {*}$lower_tops] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set origin_y [expr {fmod($lower_top - 0.8, $gcell)}]
+puts [format "gcell grid origin at y = %.2f um" $origin_y]
+
 proc check_congestion {report} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -65,7 +73,8 @@ proc check_congestion {report} {
 
 set congestion_report $build_dir/reports/route_congestion.rpt
 file delete $congestion_report
-global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $congestion_report
+global_route -grid_origin [list 0 [expr {round($origin_y * 1000)}]] -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $congestion_report
 check_congestion $congestion_report
 
 estimate_parasitics -global_routing

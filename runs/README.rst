@@ -29,6 +29,8 @@ C2     d13ffe7    clock tree and    build/run1     0.000     0.000     0.28 / 0.
 R2     d13ffe7    global route      build/run1     n/a       n/a       n/a             44        n/a    n/a
 R3     5e88558    global route and  build/be_test  -0.284    -0.284    0.355 / 0.075   42        n/a    n/a
                   repair
+R4     4078a93    detailed route,   build/be_test  -0.533    -0.647    0.294 / 0.057   42        739    n/a
+                  8 iterations
 F1     d13ffe7    function checks   build/signoff  n/a       n/a       n/a             n/a       n/a    n/a
 =====  =========  ================  =============  ========  ========  ==============  ========  =====  ==========
 
@@ -175,7 +177,40 @@ trees on ``scan_en`` and ``scan_mode`` (commit ebfa166), and the route was
 restarted from it. Its detailed routing had not finished when this record
 was written.
 
-2.6 F1, sign-off of the function
+2.6 R4, detailed route on turned macros
+---------------------------------------
+
+R4 took the repaired global route of R3 through detailed routing, stopped
+after eight iterations (27 minutes on 8 threads), and extracted both
+corners. The router converged to 739 violations and stayed there:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 773.
+   [INFO DRT-0199]   Number of violations = 746.
+   [INFO DRT-0199]   Number of violations = 739.
+
+The router's report holds 373 metal spacing, 284 non-sufficient metal and 82
+short violations, 628 of them on met4 and 96 on met3. Of the 739, 698 lie
+within 3 um of the data edge of a turned bank macro (x = 430.34, 550.16,
+2,286.72 and 2,406.72 um) and the other 41 at other macro edges. Turned 90
+degrees, the macro's met4 data pins become horizontal stubs across met4's
+preferred direction, and every wire that ends on one leaves a notch or a
+spacing fault. A further 18 ECO rounds of the router on the same database
+moved between 741 and 842 violations. Extracted timing showed the
+half-cycle read paths again:
+
+.. code-block:: text
+
+   setup ss: WNS -0.533 ns, TNS -0.647 ns, 2 of 15470 endpoints failing; hold: ss 0.294 ff 0.057
+   u_bank_a1/u_macro/dout0[21] -> u_reader/capture_a[21]   -0.533 (2.2 ns of repeaters between the columns)
+
+The bank macros now stand unturned, the lower row mirrored, with their data
+edges facing a horizontal data channel (specification section 10.2). Their
+met4 pins then run along met4's direction, and the bit wires between the two
+columns of a quad shrink from up to 2 mm to 696 um.
+
+2.7 F1, sign-off of the function
 --------------------------------
 
 ``signoff run signoff/finial_cmv.toml --only lock,design,bench,coverage,mutants``

@@ -168,8 +168,11 @@ check supplies {
     result supplies [expr {[llength $open] == 0}] "$counted supply pins on VDD and VSS, [llength $open] not [lrange $open 0 4]"
 }
 
-# Each bank is a 2 x 2 quad, turned, with the data edges of its two columns
-# facing a vertical channel and the control edges facing the row gap.
+# Each bank is a 2 x 2 quad of unturned macros whose data edges face a
+# horizontal data channel between the rows. Bank A is mirrored in y, so that
+# the control pins of both quads face the middle of the die.
+array set wanted_orient {a,lower R180 a,upper MY b,lower MX b,upper R0}
+array set control_side  {a east b west}
 foreach bank {a b} {
     check bank_$bank {
         set quad [lmap inst $macros {expr {[string match u_bank_${bank}* [$inst getName]] ? $inst : [continue]}}]
@@ -180,29 +183,27 @@ foreach bank {a b} {
         set problems {}
         foreach inst $quad {
             set box [$inst getBBox]
-            set column [expr {um([$box xMin]) == [lindex $xs 0] ? "west" : "east"}]
-            set row    [expr {um([$box yMin]) == [lindex $ys 0] ? "lower" : "upper"}]
-            if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} { lappend problems "[$inst getName] unturned" }
-            set data_side    [expr {$column eq "west" ? "east" : "west"}]
-            set control_side [expr {$row eq "lower" ? "north" : "south"}]
+            set row [expr {um([$box yMin]) == [lindex $ys 0] ? "lower" : "upper"}]
+            set wanted $wanted_orient($bank,$row)
+            if {[$inst getOrient] ne $wanted} { lappend problems "[$inst getName] [$inst getOrient], not $wanted" }
+            set data_side [expr {$row eq "lower" ? "north" : "south"}]
             if {[pin_side $inst dout0\[0\]] ne $data_side} {
                 lappend problems "[$inst getName] ([$inst getOrient]) data pins face [pin_side $inst dout0\[0\]]"
             }
-            if {[pin_side $inst clk0] ne $control_side} {
+            if {[pin_side $inst clk0] ne $control_side($bank)} {
                 lappend problems "[$inst getName] ([$inst getOrient]) control pins face [pin_side $inst clk0]"
             }
         }
-        set west [lindex [lsort -real -index 1 [lmap inst $quad {list $inst [um [[$inst getBBox] xMax]]}]] 0 1]
-        set channel [expr {[lindex $xs 1] - $west}]
-        set lower_top [tcl::mathfunc::min {*}[lmap inst $quad {expr {um([[$inst getBBox] yMin]) == [lindex $ys 0] ? um([[$inst getBBox] yMax]) : 1e9}}]]
-        set row_gap [expr {[lindex $ys 1] - $lower_top}]
-        if {abs($channel - 120.0) > 10.0} { lappend problems [format "channel %.1f um" $channel] }
-        if {abs($row_gap - 60.0) > 5.0}   { lappend problems [format "row gap %.1f um" $row_gap] }
-        if {[lindex $ys 0] - $core_y0 > 3.0} { lappend problems "not on the south edge" }
-        if {$bank eq "a" && [lindex $xs 0] - $core_x0 > 1.0} { lappend problems "not at the west edge" }
-        if {$bank eq "b" && $core_x1 - ([lindex $xs 1] + 416.54) > 1.0} { lappend problems "not at the east edge" }
+        set lower_top [expr {[lindex $ys 0] + 416.54}]
+        set channel [expr {[lindex $ys 1] - $lower_top}]
+        set column_gap [expr {[lindex $xs 1] - [lindex $xs 0] - 683.1}]
+        if {abs($channel - 122.0) > 5.0} { lappend problems [format "data channel %.1f um" $channel] }
+        if {$column_gap < 12.0 || $column_gap > 20.0} { lappend problems [format "column gap %.1f um" $column_gap] }
+        if {[lindex $ys 0] - $core_y0 > 0.01} { lappend problems "not on the south core edge" }
+        if {$bank eq "a" && [lindex $xs 0] - $core_x0 > 0.01} { lappend problems "not at the west core edge" }
+        if {$bank eq "b" && $core_x1 - ([lindex $xs 1] + 683.1) > 0.01} { lappend problems "not at the east core edge" }
         result bank_$bank [expr {[llength $problems] == 0}] \
-            [format "channel %.2f um, row gap %.2f um %s" $channel $row_gap [join $problems {, }]]
+            [format "data channel %.2f um, column gap %.2f um %s" $channel $column_gap [join $problems {, }]]
     }
 }
 
@@ -236,12 +237,25 @@ check halo {
     result halo [expr {[llength $intruders] == 0}] "no cell within 10 um of a macro [lrange $intruders 0 4]"
 }
 
+# No row may reach into a macro's halo: the narrow gaps between the columns
+# of a quad keep none, and cells there would have no tap.
 check keep_outs {
-    set soft 0
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} { incr soft }
+    set halo 10.0
+    set intruding {}
+    set rows 0
+    foreach row [$block getRows] {
+        incr rows
+        set box [$row getBBox]
+        foreach macro $macros {
+            set keep [$macro getBBox]
+            if {[um [$box xMax]] > [um [$keep xMin]] - $halo + 0.01 && [um [$box xMin]] < [um [$keep xMax]] + $halo - 0.01 &&
+                [um [$box yMax]] > [um [$keep yMin]] - $halo + 0.01 && [um [$box yMin]] < [um [$keep yMax]] + $halo - 0.01} {
+                lappend intruding [$row getName]
+            }
+        }
     }
-    result keep_outs [expr {$soft >= 8}] "$soft soft blockages over the bank channels (8 expected)"
+    if {$rows == 0} { error "the database has no rows" }
+    result keep_outs [expr {[llength $intruding] == 0}] "$rows rows, [llength $intruding] within 10 um of a macro [lrange $intruding 0 4]"
 }
 
 # Port 1 of every SRAM is tied off, and its pins need routing room where
