@@ -544,9 +544,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # the mux, the data from its port buffer, each through delay stages and a
 # final clkbuf_4. The stages bring the capture flops to the fe_clk tree,
 # which keeps its skew and the hold of the retiming flops as they were.
-# The falling-edge flops come 0.3 ns after the rising ones (the mux's
-# slower falling edge and their inverter), so the rising ones aim 0.1 ns
-# below the tree's mean.
+# The falling-edge flops come about 0.3 ns after the rising ones (the mux's
+# slower falling edge and their inverter), so the rising ones aim 0.3 ns
+# below the tree's latest sink, but no earlier than its earliest.
 set capture_final [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 set capture_stage [$db findMaster sky130_fd_sc_hd__clkbuf_1]
 set capture_stages 0
@@ -593,7 +593,7 @@ proc capture_mean {} {
 }
 
 # Rising-edge registers of the fe_clk tree, clocked by its buffers
-proc fe_tree_mean {} {
+proc fe_tree_pins {} {
     set pins {}
     foreach pin [all_registers -clock fe_clk -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -602,26 +602,34 @@ proc fe_tree_mean {} {
         set driver [[[$iterm getNet] getFirstOutput] getInst]
         if {[string match *clkbuf* [[$driver getMaster] getName]]} { lappend pins $pin }
     }
-    return [mean_rise_arrival $pins]
+    if {[llength $pins] == 0} { error "no fe_clk tree register found" }
+    return $pins
 }
 
 set capture_paths [capture_paths]
 foreach path $capture_paths { lappend trunk_cells [lindex $path 1] }
 estimate_parasitics -placement
-set tree_mean      [fe_tree_mean]
-set capture_target [expr {$tree_mean - 0.1}]
+set tree_pins  [fe_tree_pins]
+set tree_mean  [mean_rise_arrival $tree_pins]
+set tree_times [lmap pin $tree_pins {get_property $pin arrival_max_rise}]
+set tree_min   [tcl::mathfunc::min {*}$tree_times]
+set tree_max   [tcl::mathfunc::max {*}$tree_times]
+set capture_target [expr {max($tree_min, $tree_max - 0.3)}]
 set before         [capture_mean]
 
-# One stage first, to measure it, then the rest at once
-for {set round 1} {$round <= 2} {incr round} {
+# One stage first, to measure it, then all but the last fraction of a stage,
+# then the rest on the step measured so far
+for {set round 1} {$round <= 3} {incr round} {
     set mean [capture_mean]
     if {$round == 1} {
         set stages [expr {$capture_target - $mean > 0.3 ? 1 : 0}]
     } else {
-        set step [expr {$mean - $before}]
-        set stages [expr {$step > 0.05 ? max(0, int(round(($capture_target - $mean) / $step))) : 0}]
+        set step [expr {$capture_stages > 0 ? ($mean - $before) / $capture_stages : 0.0}]
+        set count [expr {$step > 0.05 ? ($capture_target - $mean) / $step : 0.0}]
+        set stages [expr {max(0, int($round == 2 ? floor($count) : round($count)))}]
     }
-    puts [format "capture round %d: clock %.3f ns, fe_clk tree mean %.3f ns, %d stages" $round $mean $tree_mean $stages]
+    puts [format "capture round %d: clock %.3f ns, fe_clk tree %.3f to %.3f ns, target %.3f ns, %d stages" \
+        $round $mean $tree_min $tree_max $capture_target $stages]
     for {set stage 1} {$stage <= $stages} {incr stage} {
         incr capture_stages
         foreach path $capture_paths {
@@ -652,9 +660,8 @@ foreach inst [$block getInsts] {
     }
     incr matched
 }
-if {$matched != 9 * ($capture_stages + 1)} {
-    error "found $matched matched capture cells, not [expr {9 * ($capture_stages + 1)}]"
-}
+set expected [expr {([llength $capture_paths]) * ($capture_stages + 1)}]
+if {$matched != $expected} { error "found $matched matched capture cells, not $expected" }
 puts "capture branch: $matched cells and their output nets held against repair"
 
 check_placement -verbose
