@@ -101,7 +101,7 @@ check_floorplan: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
 clock_report: $(BUILD_DIR)/6_cts_trial.odb
-	STAGE_DB=$< $(OPENROAD) -log $(LOG_DIR)/clock_report.log scripts/clock_report.tcl
+	THREADS=$(THREADS) scripts/clock_report.sh $< $(BUILD_DIR)/checks/clock_report
 
 image: $(BUILD_DIR)/place.png
 
@@ -139,5 +139,22 @@ early: $(BUILD_DIR)/5_place.odb
 # The flow runs through placement, then the floorplan and scan targets.
 ci: model function place early check_floorplan
 
-signoff: finish views scan_shift reset_xsim capture_report clock_report
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/finial_cmv
+# The command runs first, and its extraction serves the own checks on the
+# final layout. Every step runs, and the target fails if any of them fails.
+FINAL_SPEF = $(SIGNOFF_OUT)/finial_cmv/parasitics
+
+.PHONY: final_clock_report
+final_clock_report: $(BUILD_DIR)/final.odb
+	CLOCK_SPEF_SS=$(FINAL_SPEF)/ss_100C_1v60.spef CLOCK_SPEF_TT=$(FINAL_SPEF)/tt_025C_1v80.spef \
+	CLOCK_SPEF_FF=$(FINAL_SPEF)/ff_n40C_1v95.spef THREADS=$(THREADS) \
+	    scripts/clock_report.sh $< $(BUILD_DIR)/checks/final_clock_report
+
+signoff: finish views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/finial_cmv --record || status=1; \
+	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory reset_xsim RESET_NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory capture_report CAPTURE_DB=$(BUILD_DIR)/final.odb \
+	    CAPTURE_SPEF="$(FINAL_SPEF)/ss_100C_1v60.spef $(FINAL_SPEF)/ff_n40C_1v95.spef" || status=1; \
+	$(MAKE) --no-print-directory final_clock_report || status=1; \
+	exit $$status
