@@ -49,7 +49,8 @@
       "+test=banks",
       "+test=core_reset",
       "+test=fe_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=fifo_depth"
     ]
   },
   "spec": "doc/spec.rst",

@@ -168,7 +168,10 @@ module finial_cmv_tb;
   // =========================================================================
 
   // Edges are placed at absolute times, so the rounding of each half period
-  // to the time precision does not accumulate.
+  // to the time precision does not accumulate. While core_clock_held is set
+  // the clock stays low, and it resumes on the same grid.
+  bit core_clock_held = 1'b0;
+
   initial begin : core_clock
     longint half_periods;
     core_clk = 1'b0;
@@ -177,7 +180,8 @@ module finial_cmv_tb;
     forever begin
       half_periods++;
       #(half_periods * core_period / 2.0 - $realtime);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_held)
+        core_clk = ~core_clk;
     end
   end
 
@@ -1635,6 +1639,65 @@ module finial_cmv_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Sample FIFO depth
+  // -------------------------------------------------------------------------
+
+  // Word w of a snapshot holds the decimated samples m_e + 8w to m_e + 8w + 7,
+  // so its last front-end sample is x[4 m_e + 32 w + 35].
+  localparam int WORD_SAMPLES = 32;
+  localparam int LAST_OFFSET  = 35;
+  localparam int FIFO_WORDS   = 8;
+
+  // The hold starts 24 samples after the word's last sample is driven. The
+  // filter and packer take about 7 samples to write the word into the FIFO and
+  // the core about 4 more to read it, which leaves about 12 samples of margin
+  // at both ends of the hold, so that exactly eight words arrive during it.
+  localparam int HOLD_DELAY = 24;
+
+  int core_clock_holds = 0;
+
+  // Holds the core clock low for eight word periods, starting just after
+  // word `word` of the running capture has been read.
+  task automatic hold_core_clock_after(input int word);
+    int first_sample;
+    first_sample = 4 * ((predicted_sample + 3) / 4);
+    wait (i_index >= first_sample + WORD_SAMPLES * word + LAST_OFFSET + HOLD_DELAY);
+    @(negedge core_clk);
+    core_clock_held = 1'b1;
+    #(FIFO_WORDS * WORD_SAMPLES * FE_PERIOD_NS);
+    core_clock_held = 1'b0;
+    core_clock_holds++;
+  endtask
+
+  task automatic hold_core_clock_in_capture(input int epochs_before);
+    wait (epochs_sent != epochs_before);
+    hold_core_clock_after(301);
+    hold_core_clock_after(1200);
+  endtask
+
+  // The core clock stops twice in a capture, after an odd and after an even
+  // count of words read, each time while exactly eight words arrive. The FIFO
+  // holds eight words, so none may be lost: the capture completes and its
+  // run matches the model.
+  task automatic test_fifo_depth();
+    logic [31:0] tag;
+    int          cycles;
+    load_case("workload");
+    start_stream();
+    write_setup();
+    enable_capture();
+    fork
+      hold_core_clock_in_capture(epochs_sent);
+    join_none
+    capture_at(capture_epoch[0], TABLE_LOAD, tag);
+    if (core_clock_holds != 2)
+      fail($sformatf("%0d core clock hold(s) in the capture, expected 2", core_clock_holds));
+    verify_run(cycles);
+    compare_results(0, tag, case_mask);
+    expect_outputs("after a capture with the core clock held");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Core reset
   // -------------------------------------------------------------------------
 
@@ -1957,6 +2020,7 @@ module finial_cmv_tb;
       "core_reset":  watchdog_ns = 4.0e6;
       "fe_reset":    watchdog_ns = 3.0e6;
       "both_resets": watchdog_ns = 4.0e6;
+      "fifo_depth":  watchdog_ns = 2.5e6;
       default:       watchdog_ns = 1.0e3;
     endcase
 
@@ -1978,6 +2042,7 @@ module finial_cmv_tb;
       "core_reset":  test_core_reset();
       "fe_reset":    test_fe_reset();
       "both_resets": test_both_resets();
+      "fifo_depth":  test_fifo_depth();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

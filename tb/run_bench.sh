@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/${BENCH_BUILD:-build/bench}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 period_ns=13.333
-tests=(workload markers phases registers run_writes banks core_reset fe_reset both_resets)
+tests=(workload markers phases registers run_writes banks core_reset fe_reset both_resets fifo_depth)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
