@@ -11,7 +11,7 @@ ECO_MODES        ?= func
 
 export SIGNOFF_DIR
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco antenna diodes finish views
 
 # ===========================================================================
 # Content stamps
@@ -29,7 +29,9 @@ endef
 $(eval $(call stamp,cts,flow/cts.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/6_cts_trial.odb))
 $(eval $(call stamp,route,flow/route.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/6_cts.odb))
 $(eval $(call stamp,eco,flow/eco.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/7_route.odb))
-$(eval $(call stamp,finish,flow/finish.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_eco.odb))
+$(eval $(call stamp,antenna,flow/antenna.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_eco.odb))
+$(eval $(call stamp,diodes,flow/diodes.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_antenna.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_diodes.odb))
 
 # ===========================================================================
 # Clock tree
@@ -66,11 +68,30 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/7_route.odb
 	touch $@
 
 # ===========================================================================
+# Antenna repair by gate size
+# ===========================================================================
+antenna: $(BUILD_DIR)/8_antenna.odb
+
+# The stage reads router errors back from its standard output, which the
+# logger flushes at every message, unlike the log file.
+
+$(BUILD_DIR)/8_antenna.odb: $(BUILD_DIR)/antenna.stamp $(BUILD_DIR)/8_eco.odb
+	$(OPENROAD) -log $(LOG_DIR)/8_antenna.log flow/antenna.tcl | tee $(LOG_DIR)/8_antenna.out
+
+# ===========================================================================
+# Diodes after the last repair
+# ===========================================================================
+diodes: $(BUILD_DIR)/8_diodes.odb
+
+$(BUILD_DIR)/8_diodes.odb: $(BUILD_DIR)/diodes.stamp $(BUILD_DIR)/8_antenna.odb
+	$(OPENROAD) -log $(LOG_DIR)/8_diodes.log flow/diodes.tcl | tee $(LOG_DIR)/8_diodes.out
+
+# ===========================================================================
 # Finishing
 # ===========================================================================
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/8_eco.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/8_diodes.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOG_DIR)/9_finish.log flow/finish.tcl
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
