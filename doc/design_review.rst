@@ -120,3 +120,11 @@ U7    minor     The block takes the whole 3% drop, and      The locked limit of 
                 long met1 rails                             the channels too (four pairs each)
 ====  ========  ==========================================  ==========================================  =====================================
 
+The runs of the changed floorplan (runs/README.rst, R5 and S3) exercised
+each case. The core_clk insertion at ss was 2.874 ns on the routed layout
+(U1), global routing left no overflow (U2), the sign-off electrical check
+failed on slew and capacitance at nets of the sequencer and of lane 3
+but at no dout0 net (U3), timing passed with the macro pins listed (U4),
+the floorplan check passed bank_a and tie_margin (U5), DRC and LVS were
+clean (U6), and the static drop was 0.23% (U7, an estimate).
+

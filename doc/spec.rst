@@ -564,6 +564,20 @@ cells the core is about 6.55 mm2, 2.80 mm wide and 2.34 mm tall. The outline
 is computed by the floorplan script from the synthesized netlist and is fixed
 at RTL freeze (flow/outline.tcl).
 
+The register-transfer design is frozen at the RTL of commit 311aa52. The
+outline that the frozen netlist gives at 46% starting utilization is listed
+below. After freeze, an RTL change needs a reason from a report, a review or
+a failing test.
+
+=========================  ========================  ====================
+Item                       Size                      Area
+=========================  ========================  ====================
+Die                        2,837.28 x 2,363.68 um    6.706 mm2
+Core                       2,809.68 x 2,336.48 um    6.565 mm2
+Core margin                13.8 um (x), 13.6 um (y)  n/a
+Starting utilization       46.02%                    0.460 mm2 of cells
+=========================  ========================  ====================
+
 10.2 Placement of macros and units
 ----------------------------------
 

@@ -32,6 +32,25 @@ R3     5e88558    global route and  build/be_test  -0.284    -0.284    0.355 / 0
 R4     4078a93    detailed route,   build/be_test  -0.533    -0.647    0.294 / 0.057   42        739    n/a
                   8 iterations
 F1     d13ffe7    function checks   build/signoff  n/a       n/a       n/a             n/a       n/a    n/a
+F2     9598a00    function checks   build/signoff  n/a       n/a       n/a             n/a       n/a    n/a
+P4     6a4f2c7    placement         build/flow     0.000     0.000     0.356 / 0.098   n/a       n/a    0.460
+T5     6a4f2c7    trial clock tree  build/flow     n/a       n/a       n/a             n/a       n/a    n/a
+C3     6a4f2c7    clock tree and    build/flow     0.000     0.000     0.281 / 0.060   n/a       n/a    n/a
+                  repair
+R5     6a4f2c7    detailed route    build/flow     0.000     0.000     0.268 / 0.059   0         0      n/a
+                  and extraction
+E1     6a4f2c7    ECO round, func   build/flow     0.000     0.000     0.267 / 0.059   0         0      n/a
+S2     9598a00    full sign-off on  build/signoff  0.565     0.000     0.267 / 0.059   0         0      0.592
+                  E1 (3 checks
+                  fail)
+A1     3ca3162    antenna, slew     build/flow     n/a       n/a       n/a             n/a       0      n/a
+                  and clock-leaf
+                  repair
+D1     3ca3162    diodes            build/flow     n/a       n/a       n/a             n/a       0      n/a
+S3     3ca3162    full sign-off,    build/signoff  0.050     0.000     0.267 / 0.059   0         0      0.593
+                  make signoff
+                  (electrical
+                  fails)
 =====  =========  ================  =============  ========  ========  ==============  ========  =====  ==========
 
 2. Records
@@ -224,9 +243,246 @@ in control logic in the draw of the strengthened bench). The workload run gave
 
 that is 2,075 cycles a pass against the goal of 2,150.
 
+2.8 F2, function after the last bench change
+--------------------------------------------
+
+The function checks, run again at commit 6a4f2c7 with release 1.6d of the
+sign-off command, caught 25 of 30 mutants over all modules, against 26
+needed (F1 had caught 26). The bench gained the run
+``fifo_depth``, which stops the core clock twice during a capture while
+exactly eight words arrive, once after an odd and once after an even count
+of words read. The eight-word sample FIFO must lose none of them. The run
+catches the inverted bit of the synchronized read pointer, with which the
+FIFO reports full at seven words. On commit 9598a00 all five checks passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 106 s
+   PASS  coverage     3 of 3 items passed, 109 s   (lines 99.14%, branches 97.73%)
+   PASS  mutants      2 of 2 items passed, 564 s
+         all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+         control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+Five mutants survive. No bench run shows them, and none is caught by a
+test written from the specification, for the reasons below. They stand as
+known weaknesses of the bench.
+
+======  ===========================================  ==============================================
+Mutant  Change                                       Reason no run shows it
+======  ===========================================  ==============================================
+9       ``sample_valid`` of the front-end capture    The front-end reset holds for at least two
+        never reset                                  fe_clk edges, whose first loads 0, and the
+                                                     filter window refills before its first output
+20      lane 2 clock gate's test enable stuck at 1   The lane's registers keep their own enables,
+                                                     so the open gate costs only power
+22      marker clock enable open while not busy      The marker generator is idle in every cycle
+                                                     without ``busy``, so only power changes
+24      ``window_index`` of lane 1 never reset       Read only while ``active``, which is reset and
+                                                     set by ``pass_start`` together with the index
+99      lane 2 fault accumulated without a valid     ``s2_first`` always comes with a valid word,
+        stage 2 word                                 and the fault sources other than the residue
+                                                     check are not specified
+======  ===========================================  ==============================================
+
+The specification does not state that the core clock may stop, so the
+``fifo_depth`` run rests only on the stated FIFO depth.
+
+2.9 P4 to R5, full build on unturned macros
+-------------------------------------------
+
+The whole flow ran again from an empty build folder on commit 6a4f2c7,
+whose flow files equal those of commit 22c88e2. Placement and the trial tree
+repeated the figures of the earlier runs on the unturned macros exactly:
+
+.. code-block:: text
+
+   setup ss: WNS 0.000 ns, TNS 0.000 ns, 0 of 15427 endpoints failing; hold: ss 0.356 ff 0.098
+   check_floorplan: all checks passed (starting utilization 46.02%, data channel 122.02 um, column gap 12.88 um)
+   clock_report ss func core_clk: 6149 sinks, insertion 2.818 ns, skew 0.382 ns, clock-pin slew 0.587 ns, PASS
+   clock_report ss func fe_clk: 586 sinks, insertion 2.400 ns, skew 0.390 ns, clock-pin slew 0.530 ns, PASS
+   clock_report ss shift scan_clk: 6735 sinks, insertion 4.442 ns, skew 0.449 ns, clock-pin slew 0.587 ns, PASS
+   capture_report ss: PASS, 8 paths, worst setup 0.935, hold 0.970, spread 0.303 ns
+   capture_report ff: PASS, 8 paths, worst setup 1.209, hold 1.338, spread 0.103 ns
+
+The clock-tree stage (C3) buffered six scan nets with 184 cells and added 19
+hold buffers in shift mode and one in functional mode. Global routing (R5)
+left no overflow, with met1 at 20.5% and met4 at 6.9% of their capacity:
+
+.. code-block:: text
+
+   met1   869195   178467   20.53%   0 / 0 / 0
+   met2   810742   153113   18.89%   0 / 0 / 0
+   met3   727317    56939    7.83%   0 / 0 / 0
+   met4   466301    32308    6.93%   0 / 0 / 0
+   congestion: overflow 0 in gcells at a macro edge, 0 elsewhere
+
+Timing at global route before repair was -0.719 ns (TNS -9.518 ns, 36
+endpoints) and met after it. The detailed router went from 43,085 to 0
+violations in seven iterations. Two rounds of diodes (98, then 8) removed
+the antenna violations, and each round's detailed route ended at 0. On the
+flow's extraction the routed block met timing:
+
+.. code-block:: text
+
+   route: 0 violations left by the detailed router
+   setup ss: WNS 0.000 ns, TNS 0.000 ns, 0 of 15478 endpoints failing; hold: ss 0.268 ff 0.059
+   gen_lane[3].u_lane    0.538  gen_lane[3].u_marker_fifo/head[0] -> gen_lane[3].u_lane/s1_value_following
+   u_marker_gen          0.594  u_marker_gen/u_aes/round_key[17] -> u_marker_gen/u_aes/state[28]
+   u_capture             0.929  fe_data[1] -> u_capture/u_fe_capture/rise_data[1]
+   u_reader              1.061  u_core_rst_sync/stage2 -> u_reader/bank_b_select[3]
+
+Unturned, the bank macros left no router violation at their data edges,
+against 698 on the turned macros of R4.
+
+The ECO round (E1) resized 31 cells for 38 slew violations. Its incremental
+detailed route stopped with DRT-1231 (no access point at
+``u_reader/array_valid$_DFF_PN0_/RESET_B``, a pin that the round had not
+touched), and the round routed every signal net again, which took 50
+minutes and ended at 0 violations. Three more rounds of diodes left one
+net over the antenna limit:
+
+.. code-block:: text
+
+   eco func: 0 violations left by the detailed router
+   setup ss: WNS 0.000 ns, TNS 0.000 ns, 0 of 15482 endpoints failing; hold: ss 0.267 ff 0.059
+   u_marker_gen/u_aes/shift_rows[28] at u_marker_gen/u_aes/_4413_/A (buf_2): met1 side area ratio 782.94, at most 400
+
+2.10 S2, first full sign-off run
+--------------------------------
+
+``signoff run signoff/finial_cmv.toml -j 8 --record`` on the layout of E1
+took 42 minutes and passed 26 checks, DRC, LVS, IR drop and setup and hold
+in both modes at ss, tt and ff among them. Three failed:
+
+.. code-block:: text
+
+   FAIL  antenna      fail nets: 1 nets break an antenna rule: u_marker_gen/u_aes/shift_rows[28] on met1
+                      at u_marker_gen/u_aes/_4413_/A (ratio 782.94, at most 400.00)
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 45 pins over; worst u_marker_gen/u_aes/block_out[41]$_DFFE_PP_/D
+                      1.017 ns (at most 0.75)
+   FAIL  clocks       fail slew/func/tt_025C_1v80: 152.16 ps (at most 150),
+                      u_capture/u_snapshot_writer/write_bank$_DFFE_PP_/CLK; 36 of 6726 pins over
+
+The gate of the antenna miss is a buf_2 at the end of a 172 um met1 run
+from its driver. The diodes of the ECO round reach that run only through
+met2, so they count for nothing at met1. The slew misses lie on nets that
+the ECO round's diodes loaded after its slew repair. The 36 clock pins hang
+on one clkbuf_16 leaf of the bank A register group, whose 36 sinks spread
+along the data channel (0.236 ns at ss on the flow's extraction).
+
+The main figures of S2 are listed below.
+
+=================================  ==========================
+Figure                             S2
+=================================  ==========================
+Setup slack, func, ss / tt / ff    0.565 / 1.126 / 1.195 ns
+Setup slack, shift, ss             0.319 ns
+Hold slack, func, ss / tt / ff     0.267 / 0.114 / 0.059 ns
+Hold slack, shift, ff              0.053 ns
+Clock skew (registers)             0.446 ns
+Static IR drop                     0.23% (4.2 mV), estimate
+Power on the workload              93.1 mW, estimate
+Placed cells, utilization          82,508, 49.0%
+=================================  ==========================
+
+2.11 A1 and D1, repair after the ECO round
+------------------------------------------
+
+Two stages now follow the ECO round (flow/antenna.tcl and flow/diodes.tcl).
+The first resizes a gate that diodes cannot protect within its family until
+its gate area brings the ratio 30% under the limit, repairs slew and
+capacitance on the layout's own extraction with 15% margin, and splits a
+clock leaf whose worst sink is over 0.22 ns at ss, which on this tree
+corresponds to the 150 ps of sign-off's clock check at tt (0.236 against
+0.152 ns at the worst pin). The second adds diodes for what the new routes
+break. On the E1 layout they gave
+
+.. code-block:: text
+
+   antenna: u_marker_gen/u_aes/_4413_ sky130_fd_sc_hd__buf_2 -> sky130_fd_sc_hd__buf_6, ratio 1.96 of the limit
+   [INFO RSZ-0034] Found 317 slew violations.
+   [INFO RSZ-0039] Resized 295 instances.
+   [INFO RSZ-0038] Inserted 6 buffers in 37 nets.
+   slew: clock leaf core_clk_bank_a_registers_l0_7_net split, 18 of 36 sinks to core_clk_bank_a_registers_l0_7_split
+   slew: 1259 cells new, resized or moved, 2305 nets to route
+   antenna: 12 gate pins over the limit, 0 router violations left
+   diodes: 0 antenna rule violations, 0 router violations left
+
+The router stopped once more with DRT-1231 at the same reset pin in
+``u_reader``. The stage now reads the pin from its output, routes that net
+again and goes on, which cost 4 minutes in place of the 50 of E1.
+
+2.12 S3, sign-off of the routed GDS
+-----------------------------------
+
+``make signoff`` on commit 3ca3162 ran the repair stages A1 and D1, fill,
+the GDS, the views at ss, tt and ff, the sign-off command in both modes at
+all three corners, and then the project's own checks on the final layout
+with the sign-off extraction. The command passed 28 checks and failed one:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1953 s
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 91 pins over; worst u_sequencer/_6020_/B1 2.003 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 3 pins over; worst u_sequencer/_5618_/Y 166.3 fF (at most 115.4)
+   SIGNOFF FAIL finial_cmv (not signed off): 28 passed; failed: electrical
+
+The worst pins hang on net ``u_sequencer/_2569_``, an inv_1 with six loads
+within 60 x 55 um whose extracted wire carries 149 fF, so its route from
+the repair stage is a long detour. That stage repaired slew before its
+reroute of 2,305 nets and checks none after it. The same reroute moved the
+worst setup path, the AES round from ``round_key[9]`` to ``state[22]``,
+from 0.565 ns in S2 to 0.050 ns. A slew repair after the last reroute, with
+the detoured nets taken up, is the next step.
+
+The worst slack of each mode and corner is listed below.
+
+=====  ======  ========  ========
+Mode   Corner  Setup     Hold
+=====  ======  ========  ========
+func   ss      0.050     0.267
+func   tt      1.126     0.115
+func   ff      1.195     0.059
+shift  ss      0.317     0.289
+shift  tt      1.733     0.147
+shift  ff      2.347     0.052
+=====  ======  ========  ========
+
+The project's own checks passed on the final layout:
+
+.. code-block:: text
+
+   scan_shift: PASS, 8 chains of 586 to 878 flops shift 64 bits each, core chains within 0.11%
+   reset_xsim: PASS, every control output and reg_rdata known from 244.4 ns of both resets over 100 core cycles
+   capture_report ss: PASS, 8 paths, worst setup 0.909, hold 0.989, spread 0.313 ns, insertion fe_clk 1.911/2.056/2.365, core_clk 2.429/2.627/2.874
+   capture_report ff: PASS, 8 paths, worst setup 1.195, hold 1.350, spread 0.103 ns, insertion fe_clk 0.712/0.766/0.832, core_clk 0.886/0.984/1.083
+   clock_report ss func core_clk: 6149 sinks, insertion 2.874 ns, skew 0.446 ns, clock-pin slew 0.643 ns, PASS
+   clock_report ss func fe_clk: 586 sinks, insertion 2.365 ns, skew 0.455 ns, clock-pin slew 0.489 ns, PASS
+   clock_report ss shift scan_clk: 6735 sinks, insertion 4.437 ns, skew 0.462 ns, clock-pin slew 0.643 ns, PASS
+   clock_report: PASS at 6 corner and mode runs
+
+On extracted parasitics the clock report and the capture report now agree
+on the core_clk insertion at ss (2.874 ns), which settles the difference
+that the trial tree's estimates showed. The sign-off clock check gave
+149.9 ps of register clock slew at tt, under its 150 ps, after the split of
+the bank A register leaf. The final layout is shown below.
+
+.. image:: images/final.png
+
+The run wrote runs/signoff.csv. Static IR drop (0.23%, 4.2 mV) and power
+(93.1 mW, 72.8 mW of it in the SRAMs, from their Liberty and the stated 6 mW each) rest on the SRAMs'
+typical-only views and the stated macro power, and are estimates.
+
 3. Not run
 ==========
 
-No detailed route, GDS, extraction, full sign-off run, IR-drop estimate, DRC or
-LVS has been run yet, and the capture report has not been run on a routed
-layout.
+No hold-repair ECO round ran in shift mode (``ECO_MODES`` is ``func``);
+shift hold passed at sign-off without it. The slew repair after the repair
+stage's reroute has not run, and no ``signoff run --release`` was made.
+Flat timing across a hierarchy does not apply to this flat block.
