@@ -51,6 +51,9 @@ S3     3ca3162    full sign-off,    build/signoff  0.050     0.000     0.267 / 0
                   make signoff
                   (electrical
                   fails)
+D2     b125006    slew repair       build/flow     n/a       n/a       n/a             n/a       n/a    n/a
+                  after D1,
+                  stopped
 =====  =========  ================  =============  ========  ========  ==============  ========  =====  ==========
 
 2. Records
@@ -479,10 +482,32 @@ The run wrote runs/signoff.csv. Static IR drop (0.23%, 4.2 mV) and power
 (93.1 mW, 72.8 mW of it in the SRAMs, from their Liberty and the stated 6 mW each) rest on the SRAMs'
 typical-only views and the stated macro power, and are estimates.
 
+2.13 D2, slew repair after the last reroute (stopped)
+---------------------------------------------------
+
+A trial copy of the diode stage (not committed) first extracted the layout
+of A1, repaired slew with 10% margin and routed the changed nets again. The repair found the misses that S3 reports:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 45 slew violations.
+   [INFO RSZ-0036] Found 3 capacitance violations.
+   [INFO RSZ-0039] Resized 35 instances.
+   slew: 163 cells new, resized or moved, 310 nets to route
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(42.55, 968.17) end=(42.78, 970.7), layer met4 on net net111
+   slew: detailed_route stopped (DRT-1010), routing every signal net again
+
+The router rejected 73 existing wires as non-orthogonal, all short steps of
+under 3 um, and the stage fell back to routing every net again, which
+would have taken another 50 minutes and redrawn the routes that set the
+slew. The run was stopped. The extraction ran in the routing session here,
+as it does in the antenna stage, and the next attempt extracts in a session
+of its own before the repair. The layout of S3 was not changed.
+
 3. Not run
 ==========
 
 No hold-repair ECO round ran in shift mode (``ECO_MODES`` is ``func``);
 shift hold passed at sign-off without it. The slew repair after the repair
-stage's reroute has not run, and no ``signoff run --release`` was made.
-Flat timing across a hierarchy does not apply to this flat block.
+stage's reroute did not complete (D2), and no ``signoff run --release`` was
+made. Flat timing across a hierarchy does not apply to this flat block.
