@@ -483,7 +483,7 @@ The run wrote runs/signoff.csv. Static IR drop (0.23%, 4.2 mV) and power
 typical-only views and the stated macro power, and are estimates.
 
 2.13 D2, slew repair after the last reroute (stopped)
----------------------------------------------------
+-----------------------------------------------------
 
 A trial copy of the diode stage (not committed) first extracted the layout
 of A1, repaired slew with 10% margin and routed the changed nets again. The repair found the misses that S3 reports:
