@@ -34,7 +34,9 @@ all: cts_trial check_floorplan
 # ===========================================================================
 # A stage reruns when the hash of its inputs changes, not their dates. The
 # stamp is rewritten only when the hashes differ, so make sees a new date
-# exactly then.
+# exactly then. A stage's output depends on its stamp alone: the stamp
+# names the stage before as an input, so that one is built first, and a
+# rebuilt input with the same content reruns nothing.
 define stamp
 $(BUILD_DIR)/$(1).stamp: $(2) FORCE
 	@mkdir -p $(BUILD_DIR)
@@ -78,20 +80,20 @@ scan:      $(BUILD_DIR)/4_scan.odb
 place:     $(BUILD_DIR)/5_place.odb
 cts_trial: $(BUILD_DIR)/6_cts_trial.odb
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp $(BUILD_DIR)/1_synth.v
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
 
-$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/scan.stamp $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(OPENROAD) -log $(LOG_DIR)/4_scan.log flow/scan.tcl
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/4_scan.odb
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/place.stamp
 	$(OPENROAD) -log $(LOG_DIR)/5_place.log flow/place.tcl
 
-$(BUILD_DIR)/6_cts_trial.odb: $(BUILD_DIR)/cts_trial.stamp $(BUILD_DIR)/5_place.odb
+$(BUILD_DIR)/6_cts_trial.odb: $(BUILD_DIR)/cts_trial.stamp
 	$(OPENROAD) -log $(LOG_DIR)/6_cts_trial.log flow/cts_trial.tcl
 
 # ===========================================================================
