@@ -11,7 +11,7 @@ ECO_MODES        ?= func
 
 export SIGNOFF_DIR
 
-.PHONY: cts route eco antenna diodes finish views
+.PHONY: cts route eco antenna diodes slew finish views
 
 # ===========================================================================
 # Content stamps
@@ -31,14 +31,15 @@ $(eval $(call stamp,route,flow/route.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/6_cts
 $(eval $(call stamp,eco,flow/eco.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/7_route.odb))
 $(eval $(call stamp,antenna,flow/antenna.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_eco.odb))
 $(eval $(call stamp,diodes,flow/diodes.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_antenna.odb))
-$(eval $(call stamp,finish,flow/finish.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_diodes.odb))
+$(eval $(call stamp,slew,flow/slew.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_diodes.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_slew.odb))
 
 # ===========================================================================
 # Clock tree
 # ===========================================================================
 cts: $(BUILD_DIR)/6_cts.odb
 
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/6_cts_trial.odb
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.stamp
 	MODE=shift $(OPENROAD) -log $(LOG_DIR)/6_cts_shift.log flow/cts.tcl
 	MODE=func  $(OPENROAD) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
 
@@ -47,7 +48,7 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/6_cts_trial.odb
 # ===========================================================================
 route: $(BUILD_DIR)/7_route.odb
 
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD) -log $(LOG_DIR)/7_route.log flow/route.tcl
 
 # ===========================================================================
@@ -58,7 +59,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp $(BUILD_DIR)/6_cts.odb
 # dates, so that a later sign-off extraction counts as newer.
 eco: $(BUILD_DIR)/8_eco.odb
 
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp
 	cp -p $(BUILD_DIR)/7_route.odb $@
 	cp -p $(BUILD_DIR)/7_route_ss.spef $(BUILD_DIR)/8_eco_ss.spef
 	cp -p $(BUILD_DIR)/7_route_ff.spef $(BUILD_DIR)/8_eco_ff.spef
@@ -75,7 +76,7 @@ antenna: $(BUILD_DIR)/8_antenna.odb
 # The stage reads router errors back from its standard output, which the
 # logger flushes at every message, unlike the log file.
 
-$(BUILD_DIR)/8_antenna.odb: $(BUILD_DIR)/antenna.stamp $(BUILD_DIR)/8_eco.odb
+$(BUILD_DIR)/8_antenna.odb: $(BUILD_DIR)/antenna.stamp
 	$(OPENROAD) -log $(LOG_DIR)/8_antenna.log flow/antenna.tcl | tee $(LOG_DIR)/8_antenna.out
 
 # ===========================================================================
@@ -83,15 +84,40 @@ $(BUILD_DIR)/8_antenna.odb: $(BUILD_DIR)/antenna.stamp $(BUILD_DIR)/8_eco.odb
 # ===========================================================================
 diodes: $(BUILD_DIR)/8_diodes.odb
 
-$(BUILD_DIR)/8_diodes.odb: $(BUILD_DIR)/diodes.stamp $(BUILD_DIR)/8_antenna.odb
+$(BUILD_DIR)/8_diodes.odb: $(BUILD_DIR)/diodes.stamp
 	$(OPENROAD) -log $(LOG_DIR)/8_diodes.log flow/diodes.tcl | tee $(LOG_DIR)/8_diodes.out
+
+# ===========================================================================
+# Slew repair after the last reroute
+# ===========================================================================
+# Each round extracts its input in one session and repairs in another, up
+# to three rounds, until a round finds no pin over its limit. The result
+# is written to a new name first, so that a stopped run leaves no database
+# that make would take as done.
+slew: $(BUILD_DIR)/8_slew.odb
+
+SLEW_ROUNDS ?= 3
+
+$(BUILD_DIR)/8_slew.odb: $(BUILD_DIR)/slew.stamp
+	rm -f $@ $(BUILD_DIR)/8_slew_round.odb
+	input=$(BUILD_DIR)/8_diodes.odb; \
+	for round in $$(seq $(SLEW_ROUNDS)); do \
+	    SLEW_STEP=extract SLEW_IN=$$input \
+	        $(OPENROAD) -log $(LOG_DIR)/8_slew_extract_$$round.log flow/slew.tcl || exit 1; \
+	    SLEW_STEP=repair SLEW_IN=$$input SLEW_OUT=$(BUILD_DIR)/8_slew_round.odb \
+	        $(OPENROAD) -log $(LOG_DIR)/8_slew_$$round.log flow/slew.tcl | tee $(LOG_DIR)/8_slew.out || exit 1; \
+	    input=$(BUILD_DIR)/8_slew_round.odb; \
+	    if grep -q '^slew: clean' $(LOG_DIR)/8_slew.out; then break; fi; \
+	done; \
+	grep -q '^slew: clean' $(LOG_DIR)/8_slew.out || echo "slew: pins over their limits after $(SLEW_ROUNDS) rounds"
+	mv $(BUILD_DIR)/8_slew_round.odb $@
 
 # ===========================================================================
 # Finishing
 # ===========================================================================
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/8_diodes.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOG_DIR)/9_finish.log flow/finish.tcl
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
