@@ -32,7 +32,7 @@ $(eval $(call stamp,eco,flow/eco.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/7_route.o
 $(eval $(call stamp,antenna,flow/antenna.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_eco.odb))
 $(eval $(call stamp,diodes,flow/diodes.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_antenna.odb))
 $(eval $(call stamp,slew,flow/slew.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_diodes.odb))
-$(eval $(call stamp,finish,flow/finish.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_slew.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACK_END_SETTINGS) $(BUILD_DIR)/8_diodes.odb))
 
 # ===========================================================================
 # Clock tree
@@ -93,7 +93,11 @@ $(BUILD_DIR)/8_diodes.odb: $(BUILD_DIR)/diodes.stamp
 # Each round extracts its input in one session and repairs in another, up
 # to three rounds, until a round finds no pin over its limit. The result
 # is written to a new name first, so that a stopped run leaves no database
-# that make would take as done.
+# that make would take as done. The stage is not part of the sign-off
+# chain: finishing reads the diode stage's database. On the S3 layout its
+# three rounds took the slew misses from 91 pins to 7, but its reroutes
+# cost the AES round path 63 ps of setup (-0.013 ns) and brought one
+# register clock net over the clock slew limit at tt (run S4).
 slew: $(BUILD_DIR)/8_slew.odb
 
 SLEW_ROUNDS ?= 3
@@ -109,7 +113,7 @@ $(BUILD_DIR)/8_slew.odb: $(BUILD_DIR)/slew.stamp
 	    input=$(BUILD_DIR)/8_slew_round.odb; \
 	    if grep -q '^slew: clean' $(LOG_DIR)/8_slew.out; then break; fi; \
 	done; \
-	grep -q '^slew: clean' $(LOG_DIR)/8_slew.out || echo "slew: pins over their limits after $(SLEW_ROUNDS) rounds"
+	grep -q '^slew: clean' $(LOG_DIR)/8_slew.out || echo "slew: no round found the layout clean; the last round's result is not counted here"
 	mv $(BUILD_DIR)/8_slew_round.odb $@
 
 # ===========================================================================

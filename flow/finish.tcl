@@ -52,7 +52,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # Fill
 # ===========================================================================
 set ::clock_tree_built 1
-load_stage $build_dir/8_slew.odb
+load_stage $build_dir/8_diodes.odb
 set block [ord::get_db_block]
 
 filler_placement {

@@ -54,6 +54,19 @@ S3     3ca3162    full sign-off,    build/signoff  0.050     0.000     0.267 / 0
 D2     b125006    slew repair       build/flow     n/a       n/a       n/a             n/a       n/a    n/a
                   after D1,
                   stopped
+L1     5ac250a    slew stage,       build/flow     n/a       n/a       n/a             n/a       0      n/a
+                  trial, stopped
+                  in round 3
+L2     5ac250a    slew stage,       scratch        n/a       n/a       n/a             0         0      n/a
+                  trial, round 1
+L3     5ac250a    slew stage,       scratch        n/a       n/a       n/a             0         209    n/a
+                  trial, stopped
+L4     243d44c    slew stage,       build/flow     n/a       n/a       n/a             0         0      n/a
+                  three rounds
+S4     243d44c    full sign-off     build/signoff  -0.013    -0.013    0.267 / 0.059   0         0      0.593
+                  with the slew
+                  stage (setup,
+                  clock slew fail)
 =====  =========  ================  =============  ========  ========  ==============  ========  =====  ==========
 
 2. Records
@@ -504,10 +517,126 @@ slew. The run was stopped. The extraction ran in the routing session here,
 as it does in the antenna stage, and the next attempt extracts in a session
 of its own before the repair. The layout of S3 was not changed.
 
+2.14 L1 to L3, slew stage after the diodes
+------------------------------------------
+
+A stage of its own (flow/slew.tcl, ``make slew``) now follows the diode
+stage. Each round extracts its input in one session (the kit's per-cut
+resistances set, as the technology LEF gives none) and repairs in a second
+one, so that the router never meets an extraction's changes to the wires.
+The repair step counts the pins over their limits on that extraction,
+repairs with a 15% margin, keeps every clock cell in place, routes the
+changed nets again and adds diodes. On the S3 layout the step found what
+sign-off had found:
+
+.. code-block:: text
+
+   slew: 91 pins over the slew limit, 3 over the capacitance limit in 8_diodes.odb
+   [INFO RSZ-0034] Found 81 slew violations.
+   [INFO RSZ-0039] Resized 59 instances.
+   slew: 373 cells new, resized or moved, 648 nets to route, 13 of them clock nets
+
+L1 (trial copy of the stage on commit 5ac250a, not committed) took the
+incremental global route as the repair stages before it do: the routing
+stage's capacity adjustments (30% of met1, 25% of met2, 10% above) and the
+default gcell grid. The route ended with congestion (GRT-0115), and the
+next round found more pins over the limit than before: 212 after round 1
+and 593 after round 2, mostly in the AES unit, whose nets had not been
+changed in S3 but moved with their neighbours. One four-pin net with pins
+within 107 x 6 um was routed 124 x 200 um wide. The run was stopped in
+round 3.
+
+L2 (same commit, trial) held no capacity back and gave the gcell grid the
+routing stage's origin. The global route then reported no gcell over
+capacity, but the count after round 1 was still 163. The guides that the
+incremental global route had written for that net reached from y = 2,008
+to 2,208 um for pins at 2,199 to 2,205 um: the incremental route counts the
+detailed wires of every other net as used capacity, reads a crowded region
+as full, and sends a changed net round it, and the router follows the
+guides.
+
+L3 (same commit, trial) kept L2's settings and replaced the guides of a
+changed signal net that reached more than two gcells beyond its pins with
+one box on each layer over its pins and two gcells, on the gcell grid (122
+of the 648 nets in round 1; clock nets and nets with a port kept theirs).
+The router came down to two violations by its 12th iteration and held
+them to the 22nd, at four minutes an iteration on one thread. Bounded at
+20 iterations, with the three nets left routed again in a box of eight
+gcells, the next router run in the same session started from 116
+violations and ended its 30 iterations with 209, and the diode rounds
+after it did not converge either. The run was stopped; a trial with four
+gcells (90 nets boxed) had converged more slowly and was stopped too.
+Guides written by hand are not a repair that this flow can rely on.
+
+
+2.15 L4, slew stage in three rounds
+-----------------------------------
+
+L4 is ``make slew`` on commit 243d44c: L2's global route (the routing
+stage's gcell grid, no capacity held back, the router following the global
+guides), and only the cells that overlap a resized one free to move in the
+legalization, so that 61 changes took 232 nets into the reroute, not 648.
+Each round's count is the extraction of the round before:
+
+.. code-block:: text
+
+   round 1: 91 pins over the slew limit, 3 over the capacitance limit; 59 resized, 2 buffers; 232 nets routed; 0 antenna, 0 router violations
+   round 2: 45 pins over the slew limit, 1 over the capacitance limit; 19 resized; 77 nets routed; 0 antenna, 0 router violations
+   round 3: 13 pins over the slew limit, 1 over the capacitance limit; 7 resized, 1 buffer; 25 nets routed; 0 antenna, 0 router violations
+   after round 3 (same extraction, run by hand): 7 pins over the slew limit, 0 over the capacitance limit, worst 0.92 ns
+
+The make target stops after three rounds and does not count the last
+one's result; the sign-off run S4 counts it. Of the seven pins left, four
+hang on one AES net (``u_marker_gen/u_aes/_3367_``), one on the input of
+the long-wire buffer ``wire3529``, whose net has been over the limit since
+round 1 and which the repair does not mend, and two on bank data inputs
+(``din0[9]`` of banks B0 and B1, 0.77 ns). Each round still routes some
+nets long: a resized cell whose neighbours are locked can be moved far by
+the legalizer (134 um at most in round 1), and a rerouted net can still be
+sent round a crowded region.
+
+2.16 S4, sign-off with the slew stage
+-------------------------------------
+
+``make signoff`` on commit 243d44c, whose finishing read the slew stage's
+database (L4), ran fill, the GDS, the views, the sign-off command in both
+modes at ss, tt and ff, and the project's own checks:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 7 pins over; worst u_marker_gen/u_aes/_4110_/B 0.9152 ns (at most 0.75)
+   FAIL  slack        47 of 48 items passed
+         fail setup/func/ss_100C_1v60: -0.012912 ns (at least 0), u_marker_gen/u_aes/round_key[9]$_DFFE_PP_/Q to u_marker_gen/u_aes/state[22]$_DFFE_PP_/D; 1 of 13899 endpoints miss
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/tt_025C_1v80: 163.21 ps (at most 150), u_marker_gen/u_aes/block_out[19]$_DFFE_PP_/CLK; 65 of 6726 pins over
+   PASS  drc, lvs, antenna, ir, routing, crossings, gatesim, and the rest
+   SIGNOFF FAIL finial_cmv (not signed off): 26 passed; failed: slack, clocks; open: electrical
+
+Slew and capacitance at tt and ff, and capacitance at ss, now pass; seven
+pins at ss remain (section 2.15). The stage's reroutes cost two things
+that S3 did not have. The AES round path lost 63 ps (0.050 to -0.013 ns at
+ss): its nets ``u_marker_gen/u_aes/_0885_`` and ``_1027_``, moved and
+routed again in the rounds, now carry 46 and 72 fF, and the stage repairs
+slew with no timing repair after it. And a register resized in round 2
+(``block_out[19]`` had a D pin over the limit) took its clock leaf into the
+reroute, and that leaf now gives 65 registers 163 ps of clock slew at tt
+against 150. Hold and the own checks were unchanged: worst hold 0.052 ns
+(shift, ff), capture spread 0.313 ns at ss, core_clk 2.874 / 0.445 ns,
+every scan chain and the reset simulation passing.
+
+S4 fails two checks that S3 passes, so finishing reads the diode stage's
+database again and the delivered layout stays that of S3; runs/signoff.csv
+stays S3's record. The slew stage stays in the flow as ``make slew``. Its
+next form holds every register's clock net out of the reroute (registers
+not resized), runs setup repair on the same extraction after the slew
+repair, and adds rounds until one counts no pin over the limit.
+
 3. Not run
 ==========
 
 No hold-repair ECO round ran in shift mode (``ECO_MODES`` is ``func``);
 shift hold passed at sign-off without it. The slew repair after the repair
-stage's reroute did not complete (D2), and no ``signoff run --release`` was
-made. Flat timing across a hierarchy does not apply to this flat block.
+stage's reroute did not complete (D2); the slew stage that followed (L4)
+is not part of the sign-off chain (S4), and no ``signoff run --release``
+was made. Flat timing across a hierarchy does not apply to this flat block.
