@@ -64,9 +64,12 @@ $(TIMING_VIEWS): $(VIEWS_DIR)/finial_cmv_%.lib: $(VIEWS_DIR)/finial_cmv_%.spef $
 # ===========================================================================
 # Constraints
 # ===========================================================================
-$(SDC_VIEWS): $(VIEWS_DIR)/finial_cmv_%.sdc: $(PROJECT_DIR)/constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	{ echo "# Copy of constraints/$*.sdc of finial_cmv, the $* mode constraints as written"; cat $<; } > $@
+# Each mode's constraints as read on the final layout, with the port
+# budgets resolved against their reference pins (flow/views.tcl).
+$(SDC_VIEWS): $(VIEWS_DIR)/finial_cmv_%.sdc: $(PROJECT_DIR)/constraints/%.sdc $(VIEWS_DIR)/finial_cmv_ss.spef \
+              $(FINAL_DIR)/final.odb $(VIEW_SCRIPTS) $(SRAM_LEF) $(SRAM_LIB)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	VIEW=constraints VIEW_MODE=$* $(VIEW_SESSION) -log $(LOG_DIR)/view_constraints_$*.log $(PROJECT_DIR)/flow/views.tcl
 
 # ===========================================================================
 # Check

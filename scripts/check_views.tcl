@@ -430,7 +430,10 @@ if {$session eq "sdc"} {
     }
     set head [lindex [split [read_file $sdc] \n] 0]
     set failures [messages_of { read_sdc $sdc }]
-    if {![string match "# Copy of *" $head]} { lappend failures "first line does not name the copy: $head" }
+    if {![string match "# finial_cmv $mode mode constraints*" $head]} {
+        lappend failures "first line does not name the mode's constraints: $head"
+    }
+    if {[regexp -line {^\s*source\s} [read_file $sdc]]} { lappend failures "the constraints source another file" }
 
     set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     if {[llength $clocks] == 0} { lappend failures "no clocks defined" }
