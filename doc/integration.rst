@@ -225,9 +225,11 @@ estimates.
 =======
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chain 0 holds the
-``fe_clk`` registers, with its falling-edge flops at the head, and chains 1
-to 7 hold the ``core_clk`` registers, balanced within 10% (specification,
-section 8). In the shift mode ``scan_mode`` and ``scan_en`` are both high,
+``fe_clk`` registers and chains 1 to 7 the ``core_clk`` registers, balanced
+within 10% (specification, section 8). A chain that holds falling-edge
+flops starts on one rising-edge flop and then takes its falling-edge flops,
+so it shifts in one cycle fewer than it has flops; the scan table gives
+both counts. In the shift mode ``scan_mode`` and ``scan_en`` are both high,
 ``scan_clk`` reaches every register through the clock muxes at the tree
 roots, every clock gate is open and every reset synchronizer passes its port
 straight through.

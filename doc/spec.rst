@@ -505,8 +505,14 @@ core_clk          outside         ``reg_ack``, ``reg_rdata``      registered, ``
 =======
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chain 0 holds the
-``fe_clk`` domain with its falling-edge flops at the head, and chains 1 to 7
-hold the ``core_clk`` registers, stitched by placement and balanced within 10%.
+``fe_clk`` domain, and chains 1 to 7 hold the ``core_clk`` registers,
+stitched by placement and balanced within 10%. Within a chain the
+falling-edge flops come first, after one rising-edge flop at the head: the
+tester drives ``scan_in`` against the rising edge of ``scan_clk``, and a
+falling-edge head would leave the wire from the south edge half a period.
+The step from that head to the first falling-edge flop passes a bit within
+one period, so such a chain shifts in one cycle fewer than it has flops;
+the scan shift check reads each chain's cycle count from its trace.
 No chain ends on the first stage of a synchronizer. Clock gates
 (``sky130_fd_sc_hd__sdlclkp`` in the wrapper ``clock_gate``) take ``scan_en``
 on their test enable. The scan ports exist in the register-transfer design

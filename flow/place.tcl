@@ -123,7 +123,9 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 # ===========================================================================
 # Chain 0 holds the fe_clk registers, falling-edge flops first. Chains 1 to
 # 7 split the core_clk registers into equal runs of a serpentine order over
-# the placement, falling-edge flops first.
+# the placement, falling-edge flops first. A chain whose head would be a
+# falling-edge flop starts on a rising-edge one instead (see the chain
+# heads below).
 # Root mux of a clock pin and the number of inversions on the way, through
 # clock gates, buffers and the inverters that synthesis puts ahead of
 # falling-edge flops without a reset.
@@ -230,6 +232,33 @@ foreach chain $chains {
     }
     if {$tail < 0} { error "scan chain $chain_index has no flop with a reset to end on" }
     set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+
+    # Chain heads
+    # The tester drives scan_in against the rising edge of scan_clk, so a
+    # falling-edge head has half a period from its port. In run S5 the path
+    # from scan_in[0] on the south edge to the falling-edge capture flops at
+    # the west edge missed setup in shift mode by 0.398 ns at ss, through 2.7
+    # ns of repeated wire. The rising-edge flop nearest to the port leads
+    # such a chain instead, which gives that wire a whole period; the tail
+    # stays last. The step from it to the first falling-edge flop takes the
+    # bit within the same period, so the chain shifts in one cycle fewer
+    # than it has flops.
+    if {[info exists falling_flop([lindex $chain 0])]} {
+        set box [[$block findBTerm scan_in\[$chain_index\]] getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set head -1
+        set nearest 0
+        for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+            set inst [lindex $chain $index]
+            if {[info exists falling_flop($inst)]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$head < 0 || $distance < $nearest} { lassign [list $index $distance] head nearest }
+        }
+        if {$head < 0} { error "scan chain $chain_index has no rising-edge flop to lead it" }
+        set chain [concat [list [lindex $chain $head]] [lreplace $chain $head $head]]
+    }
 
     # Port buffers stand between the ports and the chain where present.
     set net [[$block findBTerm scan_in\[$chain_index\]] getNet]

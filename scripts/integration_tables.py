@@ -574,10 +574,10 @@ def read_scan(folder):
     for line_number, line in enumerate(read_text(chains_path).splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
-        match = re.fullmatch(r"(\d+) (\d+) \d+ \S+ \S+", line.strip())
+        match = re.fullmatch(r"(\d+) (\d+) \d+ (\d+) \S+ \S+", line.strip())
         if not match:
             fail(f"{shown(chains_path)}:{line_number}: unparsed line '{line.strip()}'")
-        chains[int(match.group(1))] = {"length": int(match.group(2))}
+        chains[int(match.group(1))] = {"length": int(match.group(2)), "cycles": int(match.group(3))}
     if not chains:
         fail(f"{shown(chains_path)}: no chains")
 
@@ -586,10 +586,10 @@ def read_scan(folder):
     verdict = bits = None
     for line in read_text(log_path).splitlines():
         text = line.strip()
-        match = re.fullmatch(r"(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)(\s+.*)?", text)
+        match = re.fullmatch(r"(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)(\s+.*)?", text)
         if match:
-            shifted[int(match.group(1))] = (int(match.group(3)), int(match.group(5)))
-            bits = int(match.group(4))
+            shifted[int(match.group(1))] = (int(match.group(4)), int(match.group(6)))
+            bits = int(match.group(5))
             continue
         match = re.fullmatch(r"scan_shift: (PASS|FAIL)\b.*", text)
         if match:
@@ -597,8 +597,9 @@ def read_scan(folder):
     if verdict != "PASS":
         fail(f"{shown(log_path)}: scan shift " + ("has no verdict" if verdict is None else "failed"))
     for chain, entry in chains.items():
-        if shifted.get(chain) != (entry["length"], 0):
-            fail(f"{shown(log_path)}: chain {chain} did not shift its {entry['length']} flops without error")
+        if shifted.get(chain) != (entry["cycles"], 0):
+            fail(f"{shown(log_path)}: chain {chain} did not shift its {entry['length']} flops in "
+                 f"{entry['cycles']} cycles without error")
     return chains, bits, chains_path
 
 
@@ -820,7 +821,8 @@ def scan_part(run, chains, bits, clocks, func, shift):
         clock = port_budget(f"scan_in[{chain}]", func)
         if clock is None:
             fail(f"scan_in[{chain}] has no constraint in the func mode")
-        rows.append([chain, f"{chains[chain]['length']:,}", clock[0].split(",")[0], f"scan_in[{chain}]", f"scan_out[{chain}]"])
+        rows.append([chain, f"{chains[chain]['length']:,}", f"{chains[chain]['cycles']:,}", clock[0].split(",")[0],
+                     f"scan_in[{chain}]", f"scan_out[{chain}]"])
     scan_clock = shift["clocks"].get("scan_clk")
     if scan_clock is None:
         fail("the shift SDC creates no scan_clk")
@@ -840,7 +842,7 @@ def scan_part(run, chains, bits, clocks, func, shift):
     return "\n\n".join([
         f"The scan chains of the final layout of run {run} are listed below with the functional clock of their "
         f"flops. The scan shift simulation of the run shifted {bits} bits through each chain without error.",
-        table(["Chain", "Flops", "Functional clock", "Input", "Output"], rows),
+        table(["Chain", "Flops", "Shift cycles", "Functional clock", "Input", "Output"], rows),
         f"The chains hold {sum(lengths):,} flops in all. ``scan_clk`` has a period of "
         f"{stated(scan_clock['period'])} ns ({1000 / scan_clock['period']:g} MHz) and reaches its latest sink "
         f"after {' and '.join(insertion)} in run {run}.",

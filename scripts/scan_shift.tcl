@@ -70,13 +70,50 @@ proc next_stage {net chain} {
     return $found
 }
 
+# Edge on which a flop takes its bit: its clock pin's sense and the count
+# of inverters up to the root clock mux, through the tree's buffers and
+# inverters, the delay cells and the clock gates.
+proc clock_edge {inst} {
+    set iterm [$inst findITerm CLK]
+    set inversions 0
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK_N]
+        set inversions 1
+    }
+    if {$iterm eq "NULL"} { error "[$inst getName] has no clock pin" }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { error "[$inst getName]: clock ends unconnected" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "[$inst getName]: clock net [$net getName] has no driver" }
+        set cell   [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {__mux2} $master]} {
+            return [expr {$inversions % 2 ? "fall" : "rise"}]
+        } elseif {[regexp {dlclkp} $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {__(clk)?inv_} $master]} {
+            set net [[$cell findITerm A] getNet]
+            incr inversions
+        } elseif {[regexp {__(clk)?buf_|__dlygate|__dlymetal|__clkdlybuf} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            error "[$inst getName]: clock passes $master [$cell getName], which the trace does not know"
+        }
+    }
+    error "[$inst getName]: clock root not found within 64 cells"
+}
+
 set chain_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
     expr {[regexp {^scan_in\[\d+\]$} [$bterm getName]] ? [$bterm getName] : [continue]}}]]
 if {[llength $chain_ports] == 0} { error "no scan_in port" }
 
 array set on_chain {}
 set report [open $scan_work/chains.txt w]
-puts $report "# chain length inverted first last"
+# A step from a rising-edge to a falling-edge flop passes its bit within
+# the same scan_clk period, so each such step shortens the chain's shift by
+# one cycle.
+puts $report "# chain length inverted cycles first last"
 for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
     set bterm [$block findBTerm scan_in\[$chain\]]
     if {$bterm eq "NULL"} { error "no port scan_in\[$chain\]" }
@@ -85,6 +122,8 @@ for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
     set inverted 0
     set first ""
     set last ""
+    set cycles 0
+    set previous_edge ""
     while {1} {
         set found [next_stage $net $chain]
         if {[llength $found] != 1} {
@@ -101,12 +140,16 @@ for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
         if {$first eq ""} { set first $name }
         set last $name
         incr length
+        set edge [clock_edge $object]
+        if {!($previous_edge eq "rise" && $edge eq "fall")} { incr cycles }
+        set previous_edge $edge
         set q [$object findITerm Q]
         if {$q eq "NULL"} { error "$name has no Q pin" }
         set net [$q getNet]
     }
-    puts $report "$chain $length $inverted $first $last"
-    puts [format "chain %d: %5d flops, inverted %d, from %s to %s" $chain $length $inverted $first $last]
+    puts $report "$chain $length $inverted $cycles $first $last"
+    puts [format "chain %d: %5d flops, inverted %d, %d shift cycles, from %s to %s" \
+        $chain $length $inverted $cycles $first $last]
 }
 close $report
 

@@ -75,6 +75,7 @@ module scan_shift_tb;
   // Chain table
   // ==========================================================================
   int    lengths   [CHAINS];
+  int    cycles_of [CHAINS];
   int    inverted  [CHAINS];
   int    observed  [CHAINS];
   int    errors    [CHAINS];
@@ -86,6 +87,7 @@ module scan_shift_tb;
     int    chain;
     int    length;
     int    inversion;
+    int    shift;
     int    fields;
     string line;
     string first;
@@ -98,13 +100,15 @@ module scan_shift_tb;
     for (int c = 0; c < CHAINS; c++) lengths[c] = -1;
     while ($fgets(line, file)) begin
       if (line.len() == 0 || line[0] == "#") continue;
-      fields = $sscanf(line, "%d %d %d %s %s", chain, length, inversion, first, last);
-      if (fields != 5 || chain < 0 || chain >= CHAINS || length < 1 || length > MAX_LENGTH) begin
+      fields = $sscanf(line, "%d %d %d %d %s %s", chain, length, inversion, shift, first, last);
+      if (fields != 6 || chain < 0 || chain >= CHAINS || length < 1 || length > MAX_LENGTH
+          || shift < 1 || shift > length) begin
         $display("scan_shift: FAIL, unparsed chain table line: %s", line);
         $finish;
       end
-      lengths[chain]  = length;
-      inverted[chain] = inversion;
+      lengths[chain]   = length;
+      cycles_of[chain] = shift;
+      inverted[chain]  = inversion;
     end
     $fclose(file);
     for (int c = 0; c < CHAINS; c++) begin
@@ -119,9 +123,11 @@ module scan_shift_tb;
   // Shift
   // ==========================================================================
   // scan_in is driven and scan_out strobed a quarter period before each
-  // rising edge. Falling-edge flops at a chain head then take the bit half a
-  // period later, and a bit still appears at scan_out after exactly as many
-  // cycles as the chain has flops.
+  // rising edge. Falling-edge flops take the bit half a period after the
+  // flop before them, and a bit appears at scan_out after as many cycles as
+  // the chain has flops, less one for each step from a rising-edge to a
+  // falling-edge flop, which passes the bit within one period (the traced
+  // table's cycle count).
   initial begin
     string chain_file;
     int    cycles;
@@ -154,12 +160,12 @@ module scan_shift_tb;
         strobe = scan_out[c];
         if (observed[c] < 0 && k >= ONE_POSITION && strobe === (1'b1 ^ inverted[c][0]))
           observed[c] = k - ONE_POSITION;
-        if (k >= lengths[c] && k - lengths[c] < PATTERN_BITS) begin
-          expected = pattern_bit(c, k - lengths[c]) ^ inverted[c][0];
+        if (k >= cycles_of[c] && k - cycles_of[c] < PATTERN_BITS) begin
+          expected = pattern_bit(c, k - cycles_of[c]) ^ inverted[c][0];
           compared[c]++;
           if (strobe !== expected) begin
             if (errors[c] == 0)
-              first_bad[c] = $sformatf("bit %0d read %b, expected %b", k - lengths[c], strobe, expected);
+              first_bad[c] = $sformatf("bit %0d read %b, expected %b", k - cycles_of[c], strobe, expected);
             errors[c]++;
           end
         end
@@ -175,10 +181,11 @@ module scan_shift_tb;
     // Verdict
     // ========================================================================
     failed = 0;
-    $display("chain  traced  shifted  bits  errors  first error");
+    $display("chain  traced  cycles  shifted  bits  errors  first error");
     for (int c = 0; c < CHAINS; c++) begin
-      if (errors[c] != 0 || compared[c] != PATTERN_BITS || observed[c] != lengths[c]) failed++;
-      $display("%5d  %6d  %7d  %4d  %6d  %s", c, lengths[c], observed[c], compared[c], errors[c], first_bad[c]);
+      if (errors[c] != 0 || compared[c] != PATTERN_BITS || observed[c] != cycles_of[c]) failed++;
+      $display("%5d  %6d  %6d  %7d  %4d  %6d  %s", c, lengths[c], cycles_of[c], observed[c], compared[c], errors[c],
+               first_bad[c]);
     end
 
     // Chains 1 to 7 hold the core_clk registers and are balanced among
