@@ -495,12 +495,22 @@ proc clock_sinks {net} {
     return $found
 }
 
-# A clkbuf_16 inserted ahead of some loads of one net, beside the first
+# A clkbuf_16 inserted ahead of some loads of one net, at their centre. In
+# run S5 the stage stood beside the first of a quad's four SRAM clock pins
+# and drove 700 um of wire to the far pair, which read 0.799 ns of slew at
+# ss and made banks A2 and A3 the latest sinks (3.103 ns); at the centre it
+# stands where the quad's tap does, with four equal wires.
 proc delay_stage {name loads} {
     set net [[lindex $loads 0] getNet]
-    set box [[lindex $loads 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x 0
+    set y 0
+    foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
     set delayed [odb::dbNet_create $::block ${name}_net]
     $delayed setSigType CLOCK
     foreach iterm $loads {
