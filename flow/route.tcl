@@ -37,6 +37,10 @@ set hold_margin  0.05
 set slew_margin  27
 set cap_margin   30
 
+# The scan_clk distribution is held fixed while the functional repairs
+# run (settings.tcl): in run S5 they put four 600 um repeaters on it, and
+# the trees that its two branches feed came 0.81 ns apart in shift mode.
+#
 # Two nets of 870 um in the snapshot writer, each one buf_16 to one gate,
 # took 29 and 38 diodes at global route and read 0.79 ns of slew extracted
 # against 0.37 and 0.45 estimated (run X1). A repeater every 600 um keeps
@@ -124,9 +128,11 @@ if {$mode eq "shift"} {
 # Repair at global route
 # ===========================================================================
 global_route -start_incremental -allow_congestion
+hold_scan_clock 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+hold_scan_clock 0
 detailed_placement
 
 set congestion_report $build_dir/reports/route_congestion_repair.rpt
@@ -153,9 +159,11 @@ check_placement -verbose
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
+hold_scan_clock 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+hold_scan_clock 0
 detailed_placement
 set congestion_report $build_dir/reports/route_congestion_diodes.rpt
 file delete $congestion_report

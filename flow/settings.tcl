@@ -69,3 +69,40 @@ proc save_stage {odb} {
     write_db $odb
     puts "saved $odb"
 }
+
+# ===========================================================================
+# scan_clk distribution
+# ===========================================================================
+# Nets from the scan_clk port through its buffers to the scan inputs of
+# the two root clock muxes. The functional constraints time scan_clk as
+# data, so the resizer would add repeaters there that unbalance the two
+# trees in shift mode; the stages hold these nets fixed while they repair.
+proc scan_clock_nets {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm scan_clk]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no scan_clk net" }
+    set nets {}
+    set frontier [list [$port getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend next $output }
+            }
+        }
+        set frontier $next
+        if {[llength $nets] > 200} { error "scan_clk distribution has more than 200 nets" }
+    }
+    return $nets
+}
+
+proc hold_scan_clock {hold} {
+    set nets [scan_clock_nets]
+    foreach net $nets { $net setDoNotTouch $hold }
+    puts [format "scan_clk distribution: %d nets %s" [llength $nets] [expr {$hold ? "held" : "released"}]]
+}
