@@ -53,22 +53,31 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 # ECO
 # ===========================================================================
 # Each round extracts its input and repairs one mode on that extraction,
-# func then shift, until a round finds nothing to repair in either. A
-# last extraction counts what the final round left. The result takes a
-# new name first, so that a stopped run leaves nothing that make would
-# take as done.
+# func then shift, until a round finds nothing to repair in either. A step
+# whose input has more signal pins over their limits than the step before
+# had undoes that step's repair and ends the rounds. A last extraction
+# counts what the final round left. The result takes a new name first, so
+# that a stopped run leaves nothing that make would take as done.
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp
-	rm -f $@ $(BUILD_DIR)/8_eco_work.odb $(BUILD_DIR)/8_eco_next.odb
+	rm -f $@ $(BUILD_DIR)/8_eco_work.odb $(BUILD_DIR)/8_eco_next.odb $(BUILD_DIR)/8_eco_previous.odb
 	cp $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/8_eco_work.odb
+	previous=; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	    unchanged=0; \
 	    for mode in $(ECO_MODES); do \
 	        ECO_STEP=extract ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
 	            $(OPENROAD) -log $(LOG_DIR)/8_eco_extract_$${round}_$$mode.log flow/eco.tcl || exit 1; \
 	        MODE=$$mode ECO_STEP=repair ECO_IN=$(BUILD_DIR)/8_eco_work.odb ECO_OUT=$(BUILD_DIR)/8_eco_next.odb \
+	            ECO_PREVIOUS_SIGNAL=$$previous \
 	            $(OPENROAD) -log $(LOG_DIR)/8_eco_$${round}_$$mode.log flow/eco.tcl | tee $(LOG_DIR)/8_eco_$$mode.out || exit 1; \
+	        if grep -q 'which is undone' $(LOG_DIR)/8_eco_$$mode.out; then \
+	            mv $(BUILD_DIR)/8_eco_previous.odb $(BUILD_DIR)/8_eco_work.odb; break 2; \
+	        fi; \
+	        previous=$$(sed -n 's/^eco .* before: .*, \([0-9]*\) of them on signal nets,.*/\1/p' $(LOG_DIR)/8_eco_$$mode.out); \
+	        [ -n "$$previous" ] || { echo "eco: no signal count in the $$mode step's output"; exit 1; }; \
+	        mv $(BUILD_DIR)/8_eco_work.odb $(BUILD_DIR)/8_eco_previous.odb; \
 	        mv $(BUILD_DIR)/8_eco_next.odb $(BUILD_DIR)/8_eco_work.odb; \
 	        if grep -q 'nothing to repair' $(LOG_DIR)/8_eco_$$mode.out; then unchanged=$$((unchanged + 1)); fi; \
 	    done; \
@@ -80,6 +89,7 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp
 	    MODE=$$mode ECO_STEP=check ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
 	        $(OPENROAD) -log $(LOG_DIR)/8_eco_check_$$mode.log flow/eco.tcl || exit 1; \
 	done
+	rm -f $(BUILD_DIR)/8_eco_previous.odb
 	mv $(BUILD_DIR)/8_eco_work.odb $@
 
 # ===========================================================================

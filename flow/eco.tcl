@@ -80,6 +80,37 @@ proc limit_violations {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Pins over their slew or capacitance limit on nets that are not clock
+# nets. Clock nets are cut by the step below, never by the resizer, so
+# only these call for a repair of the design.
+proc signal_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set count 0
+    set seen {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "eco: violating pin $name is not in the database" }
+            set net [$bterm getNet]
+        } else {
+            set net [$iterm getNet]
+        }
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+        incr count
+    }
+    if {[regexp -all {\(VIOLATED\)} $text] > 0 && [dict size $seen] == 0} {
+        error "eco: violation lines of report_check_types not parsed"
+    }
+    return $count
+}
+
 proc worst_slack {path_delay scene} {
     set path [lindex [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
     return [expr {$path eq "" ? "none" : [format %.3f [sta::time_sta_ui [$path slack]]]}]
@@ -87,19 +118,37 @@ proc worst_slack {path_delay scene} {
 
 proc status {label} {
     lassign [limit_violations] slew_over cap_over
-    puts [format "eco %s: %d pins over the slew limit, %d over the capacitance limit, setup ss %s, hold ss %s ff %s" \
-        $label $slew_over $cap_over [worst_slack max ss] [worst_slack min ss] [worst_slack min ff]]
-    return [list $slew_over $cap_over]
+    set signal_over [signal_violations]
+    puts [format "eco %s: %d pins over the slew limit, %d over the capacitance limit, %d of them on signal nets,\
+        setup ss %s, hold ss %s ff %s" \
+        $label $slew_over $cap_over $signal_over [worst_slack max ss] [worst_slack min ss] [worst_slack min ff]]
+    return [list $slew_over $cap_over $signal_over]
 }
 
 proc below {slack limit} { return [expr {$slack ne "none" && $slack < $limit}] }
 
 timing_report $build_dir/reports/eco_${mode}_[expr {$step eq "check" ? "after" : "before"}]
-lassign [status "$mode before"] slew_over cap_over
+lassign [status "$mode before"] slew_over cap_over signal_over
 if {$step eq "check"} { exit }
+
+# A round that leaves more signal pins over their limits than its input
+# had is undone: in run S5 the second round resized one cell for two SRAM
+# clock pins, and the incremental global route sent its net round a
+# crowded region (48.6 fF against 26.6). ECO_PREVIOUS_SIGNAL is the count
+# on the input of the step before this one.
+if {[info exists ::env(ECO_PREVIOUS_SIGNAL)] && $::env(ECO_PREVIOUS_SIGNAL) ne ""} {
+    set previous $::env(ECO_PREVIOUS_SIGNAL)
+    if {![string is integer -strict $previous]} { error "eco: ECO_PREVIOUS_SIGNAL is '$previous', not a count" }
+    if {$signal_over > $previous} {
+        puts "eco $mode: $signal_over signal pins over their limits against $previous before the last repair, which is undone"
+        exit
+    }
+}
+
 set setup_short [below [worst_slack max ss] 0.05]
 set hold_short  [expr {[below [worst_slack min ss] 0.05] || [below [worst_slack min ff] 0.05]}]
-if {$slew_over + $cap_over == 0 && !$setup_short && !$hold_short} {
+set clock_over  [expr {$slew_over + $cap_over > $signal_over}]
+if {$signal_over == 0 && !$clock_over && !$setup_short && !$hold_short} {
     file copy -force $odb_in $odb_out
     puts "eco $mode: nothing to repair, database passed on unchanged"
     exit
@@ -230,21 +279,20 @@ if {$clock_splits} { global_connect }
 # ===========================================================================
 # Repair
 # ===========================================================================
-if {$mode eq "func"} {
-    # No repeaters for long wires here: in run X1 they came in as clkbuf_1,
-    # sized on wires that the round had not routed yet, and a 435 um half of
-    # a split net read 5.6 ns extracted. The routing stage places them.
+# Each repair runs only where its own class misses, so that no cell is
+# touched for nothing. No repeaters for long wires here: in run X1 they
+# came in as clkbuf_1, sized on wires that the round had not routed yet,
+# and a 435 um half of a split net read 5.6 ns extracted. The routing stage
+# places them.
+if {$mode eq "func" && $signal_over > 0} {
     repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup_short} {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -max_utilization 80
 }
-# The half-cycle path from scan_in[0] to the falling-edge head of chain 0
-# crosses the die through long-wire repeaters and missed setup by 0.48 ns
-# in run S5. Those repeaters serve scan_in[0] alone, so buffer removal is
-# allowed in shift mode, where it acts only on a failing path.
-if {$mode eq "shift"} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+if {$hold_short} {
+    repair_timing -hold -hold_margin 0.05 -max_utilization 80
 }
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
 
 # ===========================================================================
 # Legalization
