@@ -86,10 +86,10 @@ set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 # ===========================================================================
 set fe_outside [at_mean_arrival fe_clk]
 
-# Scan chain 0 holds the fe_clk registers, its falling-edge flops first, so
-# scan_in[0] counts from the falling edge.
-set_input_delay  {*}$fe_outside -clock_fall -max 9.164 [get_ports {scan_in[0]}]
-set_input_delay  {*}$fe_outside -clock_fall -min 0.0   [get_ports {scan_in[0]}]
+# Scan chain 0 holds the fe_clk registers and starts on a rising-edge flop,
+# so its ports idle against the rising edge, held to 60% of the period.
+set_input_delay  {*}$fe_outside -max 9.164 [get_ports {scan_in[0]}]
+set_input_delay  {*}$fe_outside -min 0.0   [get_ports {scan_in[0]}]
 set_output_delay {*}$fe_outside -max 9.164 [get_ports {scan_out[0]}]
 set_output_delay {*}$fe_outside -min 0.0   [get_ports {scan_out[0]}]
 
