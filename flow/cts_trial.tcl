@@ -587,6 +587,60 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     report_worst_slack -max
 }
+# SRAM column drivers
+# A quad's four SRAM clock pins stand in two columns 700 um apart. One
+# clkbuf_16 drove all four, and the antenna repair put 44 to 46 diodes on
+# the long wires: the far pins read 0.64 ns at the global-route estimate
+# and 0.799 ns extracted at ss (run S5), wherever the stage stood. The last
+# balance stage ahead of a quad is therefore doubled: each copy stands
+# between the two pins of one column and drives those alone.
+foreach bank {a b} {
+    set items {}
+    foreach inst [$block getInsts] {
+        if {![string match u_bank_${bank}?/u_macro [$inst getName]]} continue
+        set iterm [$inst findITerm clk0]
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
+    }
+    set net [[lindex $items 0 0] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set others [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk0" ? $iterm : [continue]}}]
+    if {[llength $items] < 2 || ![string match *_delay_* [$driver getName]] || [llength $others]} {
+        puts "column drivers: bank $bank keeps [$driver getName], which is no balance stage of its own"
+        continue
+    }
+    set sorted [lsort -integer -index 1 $items]
+    set gap -1
+    set cut 1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set step [expr {[lindex $sorted $i 1] - [lindex $sorted $i-1 1]}]
+        if {$step > $gap} { lassign [list $step $i] gap cut }
+    }
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_column]
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$twin getName]_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach item [lrange $sorted $cut end] {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $twin_net
+    }
+    foreach cell [list $driver $twin] column [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $column {lindex $item 1}]] / [llength $column]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $column {lindex $item 2}]] / [llength $column]}]
+        $cell setPlacementStatus PLACED
+        $cell setLocation [expr {$x - round(10 * $dbu)}] $y
+    }
+    lappend trunk_cells $twin
+    puts "column drivers: bank $bank, [$driver getName] and [$twin getName] drive [expr {$cut}] and\
+        [expr {[llength $sorted] - $cut}] SRAM clock pins"
+}
+global_connect
+detailed_placement
+foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+estimate_parasitics -placement
+
 # Leaf groups whose registers come a stage or more early (short wires, few
 # sinks) get a clkbuf_16 ahead of their driver, which narrows the spread
 # inside a tree. A second pass catches the leaves of two or three sinks,
