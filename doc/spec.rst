@@ -727,9 +727,18 @@ layouts a leaf's worst pin read 0.64 to 0.71 times its placement estimate at
 ss, so every register leaf is built to at most 0.18 ns at ss on placement
 estimates, which aims at 130 ps at tt. A leaf over that takes a clkinv_16,
 or a second driver for the far half of its sinks. The macro clock nets run
-up to 700 um from their tap to the far pair of a quad and take antenna
-diodes beside those macros, so their slew at the macro pins must be checked
-on the extracted layout as well.
+up to 700 um from their tap to the far pair of a quad and took antenna
+diodes beside those macros, so the last stage ahead of a quad is doubled,
+one copy between the two clock pins of each column, and their slew at the
+macro pins is checked on the extracted layout as well.
+
+In the scan shift mode ``scan_clk`` reaches both trees through their muxes
+from the south edge. The ``fe_clk`` tree is about 0.7 ns shorter below its
+mux than the ``core_clk`` tree, so ``clkbuf_16`` stages ahead of the
+``fe_clk`` mux's scan input align the two trees, and the ``scan_clk`` wires
+are held fixed while the functional repairs run, which would otherwise add
+repeaters to them. ``scan_clk`` skew is held to 0.6 ns over every sink of
+both trees.
 
 12. Power grid
 ==============
