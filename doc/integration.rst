@@ -51,7 +51,9 @@ View                               Contents
 ``finial_cmv_{ss,tt,ff}.spef``     extracted parasitics of each corner
 ``finial_cmv_{ss,tt,ff}.lib``      timing model of each corner, from its
                                    parasitics and the functional-mode constraints
-``finial_cmv_{func,shift}.sdc``    constraints of each mode as written
+``finial_cmv_{func,shift}.sdc``    constraints of each mode as read on the final
+                                   layout (write_sdc), every port budget against
+                                   its reference register clock pin
 =================================  ================================================
 
 The SRAMs have typical-only timing and power views. Every figure that rests
@@ -99,10 +101,12 @@ least 0.0 ns, all against ``core_clk``. The scan ports idle in the functional
 mode and are held to the general budgets of the table.
 
 These budgets count from the mean arrival of the clock at the block's
-registers, not from its pin. The constraints source a procedure of the
-sign-off tool (``at_mean_arrival``) which, once the clock tree is built,
-adds a reference to the layout's mean clock arrival at each corner to every
-such delay. Seen from the ``core_clk`` pin, ``epoch`` may therefore arrive up
+registers, not from its pin. The block's own constraints source a procedure
+of the sign-off tool (``at_mean_arrival``) which, once the clock tree is
+built, names as reference pin of every such delay the register clock pin
+whose arrival lies nearest the layout's mean. The SDC views hold the result:
+plain SDC with that pin named after ``-reference_pin``, which the top reads
+without the tool. Seen from the ``core_clk`` pin, ``epoch`` may therefore arrive up
 to 6.0 ns plus that mean insertion delay after the clock edge. The tool
 takes each register's arrival midway between its early and late arrival, so
 its mean lies about 5% below the late mean of section 3.2.
