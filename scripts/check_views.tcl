@@ -255,14 +255,15 @@ if {$session eq "lef"} {
 # The functional mode times each port as constraints/func.sdc sets it up.
 # An arc is clock:role:edge of the clock. Clock ports carry clock tree
 # paths, and ports without arcs are scan_clk, which has no clock in this
-# mode, and scan_en and scan_mode, held by case analysis. Each reset is
+# mode, and scan_en and scan_mode, held by case analysis. scan_in[0] feeds
+# the rising-edge head of chain 0 (specification section 8). Each reset is
 # released through synchronizers in both domains (specification section
 # 5.3).
 set port_timing {
     {^(core_clk|fe_clk)$}                                    clock
     {^(scan_clk|scan_en|scan_mode)$}                         {}
     {^(epoch|scan_in\[[1-7]\])$}                             {core_clk:setup:rise core_clk:hold:rise}
-    {^scan_in\[0\]$}                                         {fe_clk:setup:fall fe_clk:hold:fall}
+    {^scan_in\[0\]$}                                         {fe_clk:setup:rise fe_clk:hold:rise}
     {^fe_data\[[0-3]\]$}                                     {fe_clk:setup:rise fe_clk:hold:rise fe_clk:setup:fall fe_clk:hold:fall}
     {^(reg_req|reg_we|reg_addr\[\d+\]|reg_wdata\[\d+\])$}    {core_clk:setup:rise}
     {^(core_rst_n|fe_rst_n)$}                                {core_clk:setup:rise fe_clk:setup:rise}
