@@ -267,10 +267,11 @@ proc get_ports {args} {
     return $found
 }
 proc get_clocks {args} { return [lindex $args end] }
+proc get_pins {args} { return [lindex $args end] }
 proc get_lib_cells {args} { return {} }
 proc all_outputs {} { return $::output_names }
 proc all_inputs {} { return $::input_names }
-proc current_design {} { return finial_cmv }
+proc current_design {args} { return finial_cmv }
 proc source {path} {
     if {[file tail $path] ne "sdc.tcl"} { error "the SDC sources $path" }
     proc at_mean_arrival {clock} { list -clock $clock -mean_arrival }
@@ -283,8 +284,14 @@ DELAY_FLAGS = {"-max", "-min", "-clock_fall", "-add_delay", "-mean_arrival", "-r
 
 
 def plain(word):
+    # A list built from get_ports results (write_sdc's [list [get_ports a] ...])
+    # comes back as nested tuples, which are flattened to names.
     if isinstance(word, tuple):
-        return str(word[0]) if len(word) == 1 else tuple(str(item) for item in word)
+        flat = []
+        for item in word:
+            item = plain(item)
+            flat.extend(item if isinstance(item, tuple) else [item])
+        return flat[0] if len(flat) == 1 else tuple(flat)
     return str(word)
 
 
