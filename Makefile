@@ -158,12 +158,18 @@ ci:
 ci_function:
 	$(call timed,function,$(MAKE) --no-print-directory function THREADS=$(CI_FUNCTION_THREADS))
 	$(call timed,clock gates,$(MAKE) --no-print-directory clock_gates)
+	$(call timed,mutant proofs,$(MAKE) --no-print-directory mutant_proofs)
 
 # Unit clock gates stop while their units are idle, which the top-level
 # bench cannot see from the ports.
 .PHONY: clock_gates
 clock_gates:
 	tests/unit/top/run_gates.sh
+
+# Surviving mutants proved equivalent, or shown to differ, at unit level.
+.PHONY: mutant_proofs
+mutant_proofs:
+	tests/formal/run_proofs.sh
 
 ci_flow:
 	$(call timed,place,$(MAKE) --no-print-directory place THREADS=$(CI_FLOW_THREADS))
