@@ -565,6 +565,10 @@ runs top-level tests and checks that each unit clock stops while its unit is
 idle: the lane and statistic clocks while ``busy`` is low, the marker clock
 while ``busy`` is low and no keystream block is in flight.
 
+Mutants that no run catches are examined by unit-level proofs in
+tests/formal, each a miter of the unit against its mutated copy with every
+clock and reset free, together with a control mutant that must fail.
+
 9. Units and pipeline
 =====================
 
