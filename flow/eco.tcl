@@ -80,6 +80,20 @@ proc limit_violations {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# The timing report prints instance names without the escapes that the
+# database keeps before the brackets of a register's name, while a macro's
+# bus pin is stored as printed.
+proc db_iterm {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+    set split [string last / $name]
+    if {$split < 0} { return "NULL" }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} { return "NULL" }
+    return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
 # Pins over their slew or capacitance limit on nets that are not clock
 # nets. Clock nets are cut by the step below, never by the resizer, so
 # only these call for a repair of the design.
@@ -94,7 +108,7 @@ proc signal_violations {} {
         if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
-        set iterm [$block findITerm $name]
+        set iterm [db_iterm $name]
         if {$iterm eq "NULL"} {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} { error "eco: violating pin $name is not in the database" }
