@@ -408,8 +408,26 @@ proc route_detailed {label} {
 
 if {[llength $dirty]} { route_detailed "eco $mode" }
 
+# repair_antennas ignores the padding beside conb_1, and in trial E1 three
+# new diodes abutted a tie cell. Only the new diodes are legalized, before
+# they are routed.
+proc legalize_diodes {known} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $known [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    set known {}
+    foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
+    legalize_diodes $known
     route_detailed "eco $mode diodes"
 }
 
