@@ -58,17 +58,29 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 # had undoes that step's repair and ends the rounds. A last extraction
 # counts what the final round left. The result takes a new name first, so
 # that a stopped run leaves nothing that make would take as done.
+# The stage fails where its result is worse than its input in either mode
+# (flow/eco_verdict.tcl): in trial E2 a repair of 1,751 cells detoured nets
+# in the AES core and took setup at ss from +0.014 to -3.661 ns, and the
+# undo guard, which compares counts of different modes, kept it.
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp
 	rm -f $@ $(BUILD_DIR)/8_eco_work.odb $(BUILD_DIR)/8_eco_next.odb $(BUILD_DIR)/8_eco_previous.odb
 	cp $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/8_eco_work.odb
+	ECO_STEP=extract ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
+	    $(OPENROAD) -log $(LOG_DIR)/8_eco_extract_input.log flow/eco.tcl
+	for mode in $(ECO_MODES); do \
+	    MODE=$$mode ECO_STEP=check ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
+	        $(OPENROAD) -log $(LOG_DIR)/8_eco_input_$$mode.log flow/eco.tcl || exit 1; \
+	done
 	previous=; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	    unchanged=0; \
 	    for mode in $(ECO_MODES); do \
-	        ECO_STEP=extract ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
-	            $(OPENROAD) -log $(LOG_DIR)/8_eco_extract_$${round}_$$mode.log flow/eco.tcl || exit 1; \
+	        if [ $$round -gt 1 ] || [ $$mode != $(firstword $(ECO_MODES)) ]; then \
+	            ECO_STEP=extract ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
+	                $(OPENROAD) -log $(LOG_DIR)/8_eco_extract_$${round}_$$mode.log flow/eco.tcl || exit 1; \
+	        fi; \
 	        MODE=$$mode ECO_STEP=repair ECO_IN=$(BUILD_DIR)/8_eco_work.odb ECO_OUT=$(BUILD_DIR)/8_eco_next.odb \
 	            ECO_PREVIOUS_SIGNAL=$$previous \
 	            $(OPENROAD) -log $(LOG_DIR)/8_eco_$${round}_$$mode.log flow/eco.tcl | tee $(LOG_DIR)/8_eco_$$mode.out || exit 1; \
@@ -89,6 +101,7 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp
 	    MODE=$$mode ECO_STEP=check ECO_IN=$(BUILD_DIR)/8_eco_work.odb \
 	        $(OPENROAD) -log $(LOG_DIR)/8_eco_check_$$mode.log flow/eco.tcl || exit 1; \
 	done
+	tclsh flow/eco_verdict.tcl $(LOG_DIR) $(ECO_MODES)
 	rm -f $(BUILD_DIR)/8_eco_previous.odb
 	mv $(BUILD_DIR)/8_eco_work.odb $@
 
