@@ -159,12 +159,19 @@ ci_function:
 	$(call timed,function,$(MAKE) --no-print-directory function THREADS=$(CI_FUNCTION_THREADS))
 	$(call timed,clock gates,$(MAKE) --no-print-directory clock_gates)
 	$(call timed,mutant proofs,$(MAKE) --no-print-directory mutant_proofs)
+	$(call timed,scan reset,$(MAKE) --no-print-directory scan_reset)
 
 # Unit clock gates stop while their units are idle, which the top-level
 # bench cannot see from the ports.
 .PHONY: clock_gates
 clock_gates:
 	tests/unit/top/run_gates.sh
+
+# A front-end reset in scan mode acts with scan_clk stopped: a copy reset
+# with no clock edge matches one reset with edges (catches mutant 9).
+.PHONY: scan_reset
+scan_reset:
+	tests/unit/capture/run_scan_reset.sh
 
 # Surviving mutants proved equivalent, or shown to differ, at unit level.
 .PHONY: mutant_proofs

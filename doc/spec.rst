@@ -565,6 +565,15 @@ runs top-level tests and checks that each unit clock stops while its unit is
 idle: the lane and statistic clocks while ``busy`` is low, the marker clock
 while ``busy`` is low and no keystream block is in flight.
 
+In scan mode (section 5.2) a reset port acts on its domain's registers with
+``scan_clk`` stopped, so that a tester sets the state without clock edges.
+The unit bench tests/unit/capture/run_scan_reset.sh holds two copies of the
+``fe_clk`` front end (reset synchronizer, capture, filter, packer) with
+``scan_mode`` high and ``scan_en`` low, resets one with two clock edges
+inside the pulse and the other with none, 32 times after random traffic,
+and checks that the pushed words, the filled flag and the sample count
+agree in every cycle after each reset.
+
 Mutants that no run catches are examined by unit-level proofs in
 tests/formal, each a miter of the unit against its mutated copy with every
 clock and reset free, together with a control mutant that must fail.
