@@ -96,8 +96,12 @@ set capture_data  {}
 set capture_clock {}
 set capture_rise  {}
 set capture_fall  {}
-foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {
-        expr {[string match {fe_data*} [$bterm getName]] ? $bterm : [continue]}}]] {
+# In the order of the port names: sorting the database handles themselves
+# gave an order that changed from run to run with their addresses, and with
+# it the capture buffers' names and the routes (runs S8 and S9).
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {
+        expr {[string match {fe_data*} [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
+    set bterm [$block findBTerm $port]
     set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} { error "[$bterm getName] has [llength $loads] loads, not its input buffer alone" }
     set data_net [[[lindex $loads 0] getInst] findITerm X]
