@@ -162,7 +162,11 @@ if {[info exists ::env(ECO_PREVIOUS_SIGNAL)] && $::env(ECO_PREVIOUS_SIGNAL) ne "
 set setup_short [below [worst_slack max ss] 0.05]
 set hold_short  [expr {[below [worst_slack min ss] 0.05] || [below [worst_slack min ff] 0.05]}]
 set clock_over  [expr {$slew_over + $cap_over > $signal_over}]
-if {$signal_over == 0 && !$clock_over && !$setup_short && !$hold_short} {
+# Antenna rule violations that the routing stage's repair left: in run S9
+# two nets kept one, and the sign-off antenna check failed on them.
+set antenna_input [check_antennas]
+puts "eco $mode before: $antenna_input nets over an antenna ratio"
+if {$signal_over == 0 && !$clock_over && !$setup_short && !$hold_short && $antenna_input == 0} {
     file copy -force $odb_in $odb_out
     puts "eco $mode: nothing to repair, database passed on unchanged"
     exit
