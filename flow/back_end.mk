@@ -57,7 +57,11 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 # whose input has more signal pins over their limits than the step before
 # had undoes that step's repair and ends the rounds. A last extraction
 # counts what the final round left. The result takes a new name first, so
-# that a stopped run leaves nothing that make would take as done.
+# that a stopped run leaves nothing that make would take as done. A step
+# with nothing to repair passes its input on with Tcl's file copy, which
+# keeps the time in whole seconds: in run S10 the result came out older
+# than the stamp written in the same second, and the next make ran the
+# stage again, so the result is touched last.
 # The stage fails where its result is worse than its input in either mode
 # (flow/eco_verdict.tcl): in trial E2 a repair of 1,751 cells detoured nets
 # in the AES core and took setup at ss from +0.014 to -3.661 ns, and the
@@ -104,6 +108,7 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.stamp
 	tclsh flow/eco_verdict.tcl $(LOG_DIR) $(ECO_MODES)
 	rm -f $(BUILD_DIR)/8_eco_previous.odb
 	mv $(BUILD_DIR)/8_eco_work.odb $@
+	touch $@
 
 # ===========================================================================
 # Finishing
