@@ -3,8 +3,9 @@
 // ===========================================================================
 
 module marker_fifo #(
-  parameter int CURRENT_DEPTH = 8,
-  parameter int NEXT_DEPTH    = 5
+  parameter int CURRENT_DEPTH = 16,
+  parameter int NEXT_DEPTH    = 10,
+  parameter int LOW_MARK      = 10
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -131,7 +132,7 @@ module marker_fifo #(
   assign marker_chip1    = current_entry[second][9:0];
   assign marker_value    = {current_entry[second][10], current_entry[head][10]};
 
-  assign current_low  = current_count <= COUNT_WIDTH'(CURRENT_DEPTH / 2);
+  assign current_low  = current_count <= COUNT_WIDTH'(LOW_MARK);
   assign current_full = current_count == COUNT_WIDTH'(CURRENT_DEPTH);
   assign next_full    = next_count == NEXT_WIDTH'(NEXT_DEPTH);
 

@@ -33,7 +33,7 @@ module marker_gen #(
 
   localparam logic [9:0]         LAST_SEGMENT = 10'd639;
   localparam logic signed [11:0] WINDOW_END   = 12'sd1024;
-  localparam logic signed [11:0] READY_CHIPS  = 12'sd40;
+  localparam logic signed [11:0] READY_CHIPS  = 12'sd128;
 
   // ------------------------------------------------------------------------
   // Channel slots
@@ -113,8 +113,8 @@ module marker_gen #(
     end
   end
 
-  // The current pass refills a lane once half its ring is free. The next
-  // pass fills its queue as soon as the slot is loaded.
+  // The current pass refills a lane once its queue holds 10 markers or
+  // fewer. The next pass fills its queue as soon as the slot is loaded.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       request_current[lane] = !slot_complete[current_slot][lane]
