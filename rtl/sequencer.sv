@@ -177,7 +177,7 @@ module sequencer #(
   assign pass_end   = passes_owed != 2'd0 && &(results_seen | result_valid);
 
   // The next pass is streamed once its loads have landed and every lane has
-  // 40 chips of markers. Its word 0 may follow the last word of the previous
+  // 128 chips of markers. Its word 0 may follow the last word of the previous
   // pass after one idle cycle, so the reader starts as soon as it is idle and
   // the lanes get pass_start three cycles later, between the two words.
   // Results of the previous pass then arrive during the new pass.
