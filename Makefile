@@ -160,6 +160,8 @@ ci_function:
 	$(call timed,clock gates,$(MAKE) --no-print-directory clock_gates)
 	$(call timed,mutant proofs,$(MAKE) --no-print-directory mutant_proofs)
 	$(call timed,scan reset,$(MAKE) --no-print-directory scan_reset)
+	$(call timed,lockstep,$(MAKE) --no-print-directory lockstep)
+	$(call timed,pass timing,$(MAKE) --no-print-directory pass_timing)
 
 # Unit clock gates stop while their units are idle, which the top-level
 # bench cannot see from the ports.
@@ -172,6 +174,18 @@ clock_gates:
 .PHONY: scan_reset
 scan_reset:
 	tests/unit/capture/run_scan_reset.sh
+
+# Twelve channels in lockstep share the keystream, run here with seven
+# lanes (tb/run_bench.sh runs the case with the design's four).
+.PHONY: lockstep
+lockstep:
+	BENCH_LANES=7 BENCH_BUILD=build/bench_lanes7 tb/run_bench.sh lockstep
+
+# Verify run times against 27 x LANES + 2,047 x PASSES + 40 cycles, and the
+# lanes' marker margins, for 4 to 7 lanes.
+.PHONY: pass_timing
+pass_timing:
+	tests/unit/top/run_pass_timing.sh
 
 # Surviving mutants proved equivalent, or shown to differ, at unit level.
 .PHONY: mutant_proofs

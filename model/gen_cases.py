@@ -433,6 +433,186 @@ def check_phases(case):
 
 
 # ---------------------------------------------------------------------------
+# Case: lockstep
+# ---------------------------------------------------------------------------
+
+# Twelve channels on one PRN, one code period and one window start reach
+# each keystream block together, so every lane asks the shared AES core for
+# it at once. The runs replay the snapshot of the workload case at its epoch:
+# only the table and the settings change from run to run. Each run has its
+# own key and EPOCH_DATA. The first LOCKSTEP_KEYS runs share one table, and
+# their keys are drawn until the marker of the window's first segment lies
+# on window chip k for run k, so that block 9 gives six window markers, the
+# most it can. The other runs have a common random c0 and random code rates.
+LOCKSTEP_C0        = 2472       # window chip 88 is chip 2,560, the first of block 10
+LOCKSTEP_RATE      = 4200
+LOCKSTEP_KEYS      = 8
+RATE_RUNS          = 4
+RATE_RANGE         = (4000, 4200)
+LOCKSTEP_LANES     = range(4, 8)
+LOCKSTEP_CANDIDATES = 8
+LOCKSTEP_THRESHOLD = 0
+PASSES_WORD        = 50
+LANE_PASSES_WORD   = 52         # words 52 to 55: PASSES with LANES = 4 to 7
+
+
+class LockstepRun:
+    def __init__(self, key, epoch_data, records, windows):
+        self.key = key
+        self.epoch_data = epoch_data
+        self.records = records
+        self.windows = windows
+        self.keystream = fm.Keystream(key, epoch_data)
+
+    def table(self):
+        table = [0] * fm.TABLE_WORDS
+        for index, (record, window) in enumerate(zip(self.records, self.windows)):
+            base = fm.window_address(index)
+            table[base:base + fm.WINDOW_WORDS] = fm.window_words(window)
+            base = fm.record_address(index)
+            table[base:base + 6] = record.words()
+        return table
+
+
+class LockstepCase:
+    def __init__(self, source, runs):
+        self.name = "lockstep"
+        self.source = source
+        self.epoch = source.epochs[0]
+        self.mask = 0xFFF
+        self.runs = runs
+        self.statistics = []
+
+    def setup_words(self, run):
+        return (list(run.key) + [run.epoch_data, LOCKSTEP_THRESHOLD & 0xFFFFFFFF, self.mask, 1,
+                                 self.epoch, 0, 0, 0, LOCKSTEP_CANDIDATES, 0, 0, 0])
+
+    def build(self):
+        """Expected words of every run and candidate, from the model with every
+        lane count. Channel results must not depend on it; PASSES does."""
+        snapshots = [fm.capture(self.source.x_i, self.source.x_q, self.epoch + candidate)
+                     for candidate in range(LOCKSTEP_CANDIDATES)]
+        self.expected = []
+        self.lane_checks = 0
+        for run in self.runs:
+            table = run.table()
+            setup = fm.Setup(run.key, run.epoch_data, LOCKSTEP_THRESHOLD, self.mask)
+            for candidate, snapshot in enumerate(snapshots):
+                # Every lane count on the first candidate, the design's on the rest
+                counts = LOCKSTEP_LANES if candidate == 0 else [fm.LANES]
+                by_lanes = {}
+                for lanes in counts:
+                    result = fm.verify(table, setup, snapshot, lanes=lanes,
+                                       keystream=run.keystream)
+                    by_lanes[lanes] = fm.expected_words(result, snapshot)
+                    self.lane_checks += 1
+                words = by_lanes[fm.LANES]
+                for lanes, other in by_lanes.items():
+                    assert other[:PASSES_WORD] == words[:PASSES_WORD], lanes
+                    assert other[PASSES_WORD + 1:] == words[PASSES_WORD + 1:], lanes
+                    assert other[PASSES_WORD] == -(-fm.CHANNELS // lanes), lanes
+                if candidate == 0:
+                    passes = [by_lanes[lanes][PASSES_WORD] for lanes in LOCKSTEP_LANES]
+                words = list(words)
+                words[LANE_PASSES_WORD:LANE_PASSES_WORD + len(passes)] = passes
+                self.expected += words
+        return self
+
+    def files(self):
+        tables = [word for run in self.runs for word in run.table()]
+        setups = [word for run in self.runs for word in self.setup_words(run)]
+        lines = {
+            "table.hex": [f"{word:08x}" for word in tables],
+            "setup.hex": [f"{word:08x}" for word in setups],
+            "expected.hex": [f"{word:08x}" for word in self.expected],
+        }
+        return {f"{self.name}/{name}": "\n".join([HEADER] + body) + "\n"
+                for name, body in lines.items()}
+
+
+def lockstep_case(source):
+    rng = random.Random(404)
+
+    def common_records(c0, rates, fraction):
+        prn = rng.randrange(1, 64)
+        period = rng.getrandbits(32)
+        records = []
+        for rate in rates:
+            record = random_record(rng, prn, c0=c0, rate=rate)
+            record.period = period
+            record.fraction = rng.getrandbits(16) if fraction is None else fraction
+            record.prompt_i = fm.signed(rng.getrandbits(16), 16)
+            record.prompt_q = fm.signed(rng.getrandbits(16), 16)
+            records.append(record)
+        return records
+
+    def windows():
+        return [np.array([rng.getrandbits(1) for _ in range(fm.WINDOW_CHIPS)], dtype=np.int64)
+                for _ in range(fm.CHANNELS)]
+
+    def new_key():
+        return tuple(rng.getrandbits(32) for _ in range(4)), rng.getrandbits(32)
+
+    records = common_records(LOCKSTEP_C0, [LOCKSTEP_RATE] * fm.CHANNELS, 0)
+    shared = windows()
+    runs = []
+    assert LOCKSTEP_KEYS <= fm.SEGMENT_CHIPS - LOCKSTEP_C0 % fm.SEGMENT_CHIPS
+    for chip in range(LOCKSTEP_KEYS):
+        while True:
+            run = LockstepRun(*new_key(), records, shared)
+            if first_marker(run) == chip:
+                break
+        runs.append(run)
+    for _ in range(RATE_RUNS):
+        c0 = rng.randrange(fm.CODE_CHIPS)
+        rates = [rng.randint(*RATE_RANGE) for _ in range(fm.CHANNELS)]
+        runs.append(LockstepRun(*new_key(), common_records(c0, rates, None), windows()))
+    return LockstepCase(source, runs)
+
+
+def first_marker(run):
+    """Window chip of the marker of the window's first segment, or None."""
+    record = run.records[0]
+    segment = record.c0 // fm.SEGMENT_CHIPS
+    position, _ = run.keystream.segment(record.prn, record.period, segment)
+    chip = fm.SEGMENT_CHIPS * segment + position - record.c0
+    return chip if chip >= 0 else None
+
+
+def check_lockstep(case):
+    assert len(case.runs) == LOCKSTEP_KEYS + RATE_RUNS and LOCKSTEP_KEYS >= 6
+    assert len({(run.key, run.epoch_data) for run in case.runs}) == len(case.runs)
+    for index, run in enumerate(case.runs):
+        c0s = {record.c0 for record in run.records}
+        assert len(c0s) == 1
+        assert len({(record.prn, record.period) for record in run.records}) == 1
+        rates = [record.rate for record in run.records]
+        if index < LOCKSTEP_KEYS:
+            assert c0s == {LOCKSTEP_C0} and set(rates) == {LOCKSTEP_RATE}
+            assert first_marker(run) == index
+            assert {record.fraction for record in run.records} == {0}
+            assert run.records is case.runs[0].records
+        else:
+            assert all(RATE_RANGE[0] <= rate <= RATE_RANGE[1] for rate in rates)
+
+    # Window chip 88 is the first chip of keystream block 10, and block 9
+    # gives six window markers in every lockstep run.
+    record = case.runs[0].records[0]
+    blocks = [fm.absolute_chip(record.c0, record.period, k)[1] // 256 for k in (87, 88)]
+    assert blocks == [9, 10] and fm.absolute_chip(record.c0, record.period, 88)[1] % 256 == 0
+    for run in case.runs[:LOCKSTEP_KEYS]:
+        is_marker, _ = fm.channel_markers(run.keystream, run.records[0])
+        assert int(is_marker[:88].sum()) == 6
+
+    # Every channel of every run is reported, with PASSES for each lane count.
+    for block in range(len(case.runs) * LOCKSTEP_CANDIDATES):
+        words = case.expected[64 * block:64 * block + 64]
+        assert all(words[4 * channel] & 1 for channel in range(fm.CHANNELS))
+        assert words[LANE_PASSES_WORD:LANE_PASSES_WORD + 4] == [3, 3, 2, 2]
+    assert case.lane_checks == len(case.runs) * (LOCKSTEP_CANDIDATES + len(LOCKSTEP_LANES) - 1)
+
+
+# ---------------------------------------------------------------------------
 # Generation
 # ---------------------------------------------------------------------------
 
@@ -445,6 +625,9 @@ def build_cases():
         if check:
             check(case)
         cases.append(case)
+    case = lockstep_case(cases[0]).build()
+    check_lockstep(case)
+    cases.append(case)
     return cases
 
 

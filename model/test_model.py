@@ -267,6 +267,28 @@ class CaseTest(unittest.TestCase):
                 reference_lane(snapshot.words, code, is_marker, value, record, snapshot.phi),
                 ([lane.mi, lane.mq, lane.ni, lane.nq], list(lane.carried), False))
 
+    def test_lockstep_runs_by_lane_count(self):
+        # Candidate 3 is the one the bench sees; the generator checked candidate 0.
+        case = built_cases()[3]
+        self.assertEqual(case.name, "lockstep")
+        gen_cases.check_lockstep(case)
+        candidate = 3
+        snapshot = fm.capture(case.source.x_i, case.source.x_q, case.epoch + candidate)
+        for index in (0, gen_cases.LOCKSTEP_KEYS - 1, len(case.runs) - 1):
+            run = case.runs[index]
+            setup = fm.Setup(run.key, run.epoch_data, gen_cases.LOCKSTEP_THRESHOLD, case.mask)
+            block = 64 * (index * gen_cases.LOCKSTEP_CANDIDATES + candidate)
+            expected = case.expected[block:block + 64]
+            self.assertEqual(expected[51], snapshot.tag)
+            self.assertEqual(expected[50], 3)
+            for lanes in range(4, 8):
+                run_result = fm.verify(run.table(), setup, snapshot, lanes=lanes)
+                words = fm.expected_words(run_result, snapshot)
+                self.assertEqual(run_result.passes, -(-fm.CHANNELS // lanes))
+                self.assertEqual(expected[52 + lanes - 4], run_result.passes)
+                self.assertEqual(words[:50] + words[51:52], expected[:50] + expected[51:52])
+                self.assertEqual(run_result.fault, 0)
+
     def test_committed_files_are_current(self):
         files = gen_cases.generate(built_cases())
         for name, text in sorted(files.items()):

@@ -8,9 +8,15 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 # BENCH_BUILD picks the build folder, relative to the project root
 build=$root/${BENCH_BUILD:-build/bench}
+# BENCH_LANES sets the replay lanes of the design (4 by default, 4 to 7)
+lanes=${BENCH_LANES:-4}
+lane_define=
+if [ "$lanes" != 4 ]; then
+  lane_define=-DBENCH_LANES
+fi
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 period_ns=13.333
-tests=(workload markers phases registers run_writes banks core_reset fe_reset both_resets fifo_depth)
+tests=(workload markers phases registers run_writes banks core_reset fe_reset both_resets fifo_depth lockstep)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
@@ -28,7 +34,7 @@ fi
 if ! verilator --binary --timing -j 3 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module finial_cmv_tb --Mdir "$build/obj" -o finial_cmv_tb \
+    --top-module finial_cmv_tb -GLANES="$lanes" ${lane_define} --Mdir "$build/obj" -o finial_cmv_tb \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${rtl[@]}" \
     tb/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/finial_cmv_tb.sv \
     > "$build/build.log" 2>&1; then
