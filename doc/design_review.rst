@@ -72,9 +72,9 @@ The findings of the second review are listed in the table below.
 ID    Severity  Failing case                                Fix or reason for none                      Covered by
 ====  ========  ==========================================  ==========================================  =====================================
 S1    serious   Six channels starting at chip 10,229 need   A pass starts only when every lane's        ``test=markers`` (six channels at chip
-                a second keystream block before chip 1;     markers cover its next 40 chips or its      10,229, one at a block's last chip);
+                a second keystream block before chip 1;     markers cover its next 128 chips or its     10,229, one at a block's last chip);
                 the stream starts first and misses markers  window (spec section 4); worst case about   verify_cycles of ``test=workload``
-                silently                                    4,284 cycles
+                silently                                    4,281 cycles with six lanes
 S2    serious   Lanes correct the decimation phase but not  Packing restarts at the epoch sample, so    Every capture; ``test=phases``
                 the epoch's sample position in the word;    sample 0 of word 0 is the epoch sample
                 an authentic signal can fail                (spec 2.3, 2.4)

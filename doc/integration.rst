@@ -116,12 +116,13 @@ its mean lies about 5% below the late mean of section 3.2.
 
 The register port is an asynchronous four-phase handshake, described in the
 interface description, section 2. ``reg_req`` passes a two-flop synchronizer,
-``reg_we``, ``reg_addr`` and ``reg_wdata`` must be held from the rise of
-``reg_req`` until ``reg_ack`` is seen high, and ``reg_rdata`` is stable at
-least one core cycle before ``reg_ack`` rises. The top needs no timing
-relation between these ports and ``core_clk``. Inside the block each of their
-paths is bounded to one core period without clock latency and has no hold
-check.
+and ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be held from the rise of
+``reg_req`` until ``reg_ack`` is seen high. The top needs no timing relation
+between these ports and ``core_clk``. Inside the block each of their paths is
+bounded to one core period without clock latency and has no hold check. The
+block's registers change ``reg_rdata`` one core cycle before ``reg_ack``
+rises, but at the pins these bounds only make ``reg_rdata`` stable no later
+than ``reg_ack`` rises.
 
 2.4 Scan shift mode
 -------------------

@@ -52,14 +52,21 @@ The register port is a four-phase request and acknowledge handshake:
 1. The host drives ``reg_addr``, ``reg_we`` and, for a write, ``reg_wdata``,
    then raises ``reg_req``. These stay stable until ``reg_ack`` is seen high.
 2. The block passes ``reg_req`` through a two-flop synchronizer, performs the
-   access, drives ``reg_rdata`` (reads; 0 for writes) and raises ``reg_ack``
-   at least one cycle after ``reg_rdata`` is stable.
+   access, drives ``reg_rdata`` (reads; 0 for writes) and raises ``reg_ack``.
 3. The host drops ``reg_req``. The block drops ``reg_ack`` once it sees
    ``reg_req`` low. ``reg_rdata`` holds its value until the next access.
 
-A register access takes about four core cycles after the synchronizer. An
-access to the channel table waits for the table port (section 5). The host
-must not raise ``reg_req`` again before it sees ``reg_ack`` low.
+``reg_ack`` rises two core cycles after the synchronized ``reg_req`` rises,
+one cycle later for a table write and four cycles later for a table read when
+the table port is free. An access to the channel table waits for the table
+port (section 5). ``reg_ack`` falls one cycle after the synchronized
+``reg_req`` falls. The host must not raise ``reg_req`` again before it sees
+``reg_ack`` low.
+
+The block's registers change ``reg_rdata`` one cycle before ``reg_ack``
+rises. At the pins both outputs are bounded only to one core period without
+clock latency, so ``reg_rdata`` is stable no later than ``reg_ack`` rises,
+but not a cycle earlier.
 
 During a core reset ``reg_ack`` does not rise, and an acknowledgement given
 before the reset stays high until the synchronized ``reg_req`` falls. A
@@ -72,7 +79,9 @@ the reset may have taken effect already, and takes effect again.
 
 Addresses are word addresses on ``reg_addr``. Addresses 0x000 to 0x1FF reach
 the channel table directly. Unlisted addresses read 0 and ignore writes.
-Reset values apply at a core reset.
+Unlisted bits of a register read 0 and ignore writes. In the channel table the
+block ignores unlisted bits of the host words and writes them 0 in record
+word 6. Reset values apply at a core reset.
 
 =======  ============  ====  ==========  =================================================
 Address  Name          Type  Reset       Contents
@@ -91,8 +100,10 @@ Address  Name          Type  Reset       Contents
 0x207    THRESHOLD     RW    0           alarm threshold ``T``, two's complement
 0x208    EPOCH_DATA    RW    0           counter-block bytes 7 to 10
 0x209    PASSES        RO    0           [3:0] passes of the last completed run
-0x20A    ALARM         RO    0           [11:0] alarm flag of each channel, last run
-0x20B    FAULT         RO    0           [11:0] fault flag of each channel, last run
+0x20A    ALARM         RO    0           [11:0] alarm flag of each channel of the last
+                                         completed run
+0x20B    FAULT         RO    0           [11:0] fault flag of each channel of the last
+                                         completed run
 0x20C    SNAPSHOT_TAG  RO    0           [31:2] ``m_e`` mod 2^30, [1:0] ``phi``,
                                          of the newest valid snapshot
 0x210    KEY0          WO    0           key bytes 0 to 3, byte 0 in [31:24]; reads 0
@@ -114,6 +125,9 @@ Field meanings:
   during a capture aborts the capture (``lost``).
 - ``CTRL.auto_start`` starts a verify run at each ``snapshot_done``, with the
   rules of ``CMD.start``.
+- ``CTRL.residue_test`` adds one count to lane 0's ``MI`` in the next pass
+  that starts (specification, section 3.4), then clears itself. Writing 0
+  before that pass starts withdraws it.
 - ``CMD.arm`` arms the capture of the next epoch. Each arm covers exactly one
   epoch, which is captured, or flagged ``lost`` or ``overrun``.
 - ``CMD.start`` starts a verify run on the newest valid snapshot. It is ignored
@@ -121,6 +135,21 @@ Field meanings:
   When ``arm`` and ``start`` are written together both take effect.
 - ``STATUS.ready`` is 1 while a valid snapshot is held.
 - ``STATUS.fe_ready`` is the front end's ready level as seen by the core.
+- ``STATUS.armed`` is set by ``CMD.arm`` and stays set until an epoch
+  consumes the arm.
+- ``STATUS.capturing`` is 1 from the core edge that accepts the epoch until
+  ``snapshot_done`` or the abort.
+- ``STATUS.fault`` is 1 while ``FAULT`` is not zero.
+- ``PASSES``, ``ALARM`` and ``FAULT`` hold the last completed run. They change
+  together when ``STATUS.busy`` falls.
+
+An epoch, or a register write counted from the rise of ``reg_req``, shows in
+``STATUS`` and on ``irq`` and the status outputs within 8 core cycles.
+``snapshot_done`` follows the capture of the I half of the snapshot's last
+sample within 48 ``fe_clk`` plus 48 ``core_clk`` periods. ``fe_ready`` follows
+its cause (a write of ``CTRL.capture_enable``, counted from the rise of
+``reg_req``, or an edge of ``fe_rst_n``) within 10 ``fe_clk`` plus 14
+``core_clk`` periods.
 
 4. Channel table
 ================
@@ -144,7 +173,9 @@ Word  Access   Contents
 ====  =======  ================================================================
 0     host     [13:0] window start chip ``c0`` (0 to 10,229), [23:16] PRN
 1     host     code period count ``P``
-2     host     [15:0] code rate ``R``, [31:16] chip fraction ``f`` (2^-16 chip)
+2     host     [15:0] code rate ``R``, [31:16] chip fraction ``f`` (2^-16 chip).
+               ``R`` must not exceed 4,200. A channel with a higher rate has
+               undefined results
 3     host     carrier phase ``theta`` (2^-32 cycle)
 4     host     carrier rate ``C`` (2^-32 cycle per sample, two's complement)
 5     host     [15:0] prompt I, [31:16] prompt Q (two's complement)
@@ -167,7 +198,9 @@ Case                                              Outcome
 ================================================  =====================================================
 Host access and lane code fetch on the table      code fetch first; the host access waits, at most
                                                   about 16 cycles
-Host access and pass load or write-back           pass load and write-back first; the host waits
+Host access and pass load or write-back           pass load and write-back first; the host waits,
+                                                  at most about 56 cycles from ``reg_req`` to
+                                                  ``reg_ack`` with four or seven lanes
 Host writes a record or window of a channel in    the run uses the word as read at its pass load;
 the current run                                   whether that is before or after the host write is
                                                   free, word by word. Avoid it
@@ -184,11 +217,14 @@ Epoch between the last word and                   ignored; the arm stays
 ``snapshot_done``
 Epoch while armed, front end not ready and        epoch dropped, ``lost`` set (not ``overrun``)
 capture bank being replayed
-Epoch while armed, within 1 ms after a capture    epoch dropped, ``lost`` set, arm consumed
-was aborted by clearing ``capture_enable``
+Epoch while armed, before the rest of a capture   epoch dropped, ``lost`` set, arm consumed; a
+aborted by clearing ``capture_enable`` has        reset of either domain ends the discard
+passed (at most 1 ms)
 ``CMD.arm`` while armed                           no further effect; one epoch is covered
 Epoch while not armed                             ignored
 ``CMD.start`` while busy or with no snapshot       ignored
+``CMD.start`` with ``CHANNEL_MASK`` 0             no pass runs; ``verify_done`` is set at once,
+                                                  and ``PASSES``, ``ALARM`` and ``FAULT`` read 0
 Capture completes during a run                    the new snapshot becomes the newest; the run
                                                   continues on its own bank
 ``IRQ_STATUS`` write-one-to-clear and a new       the new event wins; the bit stays set

@@ -148,11 +148,11 @@ core is running.
 2.6 Snapshot writer
 -------------------
 
-``snapshot_writer`` takes the tag word into ``SNAPSHOT_TAG`` and stores the
-2,046 words into the write bank, word ``w`` at macro ``w / 512`` of the bank,
+``snapshot_writer`` keeps the tag word with the write bank and stores the
+2,046 words into that bank, word ``w`` at macro ``w / 512`` of the bank,
 row ``w mod 512``. When the last word is written the bank holds a valid
 snapshot, becomes the newest snapshot, and ``IRQ_STATUS.snapshot_done`` is
-set.
+set. ``SNAPSHOT_TAG`` then shows its tag.
 
 Two banks, A and B, of four macros each hold snapshots. A capture always goes
 to the bank that does not hold the newest snapshot, overwriting an older one.
@@ -165,8 +165,8 @@ front end no longer ready) is aborted. The bank is then invalid and
 ``IRQ_STATUS.lost`` is set. When the capture enable is cleared, the front end
 still sends the rest of the capture's 2,047 words, and the core discards
 them. Until they have passed (at most 1 ms), an armed epoch is flagged
-``lost``. An armed epoch that finds the front end not ready
-also sets ``lost``.
+``lost``. A reset of either domain ends the discard. An armed epoch that
+finds the front end not ready also sets ``lost``.
 
 2.7 Snapshot reader and broadcast
 ---------------------------------
@@ -291,7 +291,8 @@ most 9, so 16,368 samples reach at most 147,312, within the 19 bits that a
 code rate of a tracked channel lies between 4,000 and 4,200 (nominal 4,096),
 so a 1,024-chip window holds at most 66 marker chips of at most 17 samples, and
 ``|MI|`` and ``|MQ|`` stay below 10,100. The marker values are saturated to 16
-bits where they are stored or multiplied.
+bits where they are stored or multiplied. ``R`` must not exceed 4,200. A
+channel with a higher rate has undefined results.
 
 3.4 Residue check
 -----------------
@@ -303,7 +304,9 @@ residues of the eight addends of a cycle are summed mod 3, and the sum is added
 to the accumulator's residue mod 3. At the end of the pass the residue of the
 accumulator value (the residue of the signed value, 0 to 2) is compared with
 the carried residue. A mismatch in any of a channel's four accumulators sets
-that channel's fault flag.
+that channel's fault flag. The fault flag is also set when the lane reaches a
+chip before its markers or its code word have arrived, and on every pass with
+``R`` above 9,362, where the eight samples of a word can span three chips.
 
 The residue self-test bit ``CTRL.residue_test`` adds one count to lane 0's
 ``MI`` on the first word of the next pass that starts after it is set, without
@@ -347,26 +350,56 @@ until the run ends.
 The enabled channels are taken in ascending order, ``LANES`` to a pass; lane
 ``i`` of a pass gets the ``i``-th channel of that pass. With all twelve
 enabled, ``ceil(12 / LANES)`` passes run. ``PASSES`` reports the passes of the
-last run and ``ID.lanes`` the lane count.
+last completed run and ``ID.lanes`` the lane count.
 
 A pass streams the 2,046 words once past all lanes. Passes overlap:
 
 - During pass ``k`` the sequencer loads the records of pass ``k + 1`` into
   shadow registers of the lanes, and the marker generator fills each lane's
-  marker FIFO for pass ``k + 1`` behind a pass bit.
+  next-pass marker queue, which holds 10 markers, for pass ``k + 1``.
 - A pass starts only when every lane's markers are known for at least its
-  next 40 chips (or up to the end of its window). A window that starts near
-  the end of a keystream block or a code period therefore waits for a second
-  block.
+  next 128 chips (or up to the end of its window). A window that starts in
+  the second half of a keystream block or near the end of a code period can
+  therefore wait for a second block.
 - At the end of a pass each lane moves its results into its result register,
   so the statistic and write-back of pass ``k`` run during pass ``k + 1``.
 
-The AES core takes 11 cycles a block, so the first pass waits for at most two
-blocks per lane, 88 cycles with four lanes (132 with six). With six lanes
-twelve channels take at most about 132 + 2 x 2,046 + 60 = 4,284 cycles. With
-the four lanes of this design they take three passes, at most about
-88 + 3 x 2,046 + 60 = 6,286 cycles, or 2,096 a pass. The goal holds the cycles
-per pass to 2,150 and the passes to ceil(12 / LANES).
+At pass start the next-pass queue becomes the lane's current queue, which
+holds 16 markers and asks for more once it holds 10 or fewer. The marker
+generator serves the lanes in turn, those of the current pass first. A lane
+advances at most 8 x 4,200 / 65,536, about 0.51 chip a cycle, and one that
+asks for markers waits at most for two blocks of its own, each behind one
+block of every other lane and two blocks already in flight, about
+(2 x ``LANES`` + 4) x 11 cycles (198 cycles or 102 chips with seven lanes).
+That is less than the 128 chips known at pass start and the 135 chips or
+more that 10 queued markers cover (16 x 10 - 15, less 10 where the 6-chip
+last segment of a code period is among them), so these sizes hold for every
+``LANES`` from 4 to 7 with ``R`` up to 4,200.
+
+The AES core takes 11 cycles a block, and a lane needs at most two blocks
+before its first pass. Passes follow each other every 2,047 cycles (2,046
+words and one idle cycle), and after the last pass the statistic takes 5
+cycles a lane. A run with any channel mask therefore ends (``verify_done``)
+at most 27 x ``LANES`` + 2,047 x ``PASSES`` + 40 cycles after the cycle that
+takes ``CMD.start``. The longest runs of the pass-timing bench
+(``make pass_timing``, 168 runs for each lane count, run W2 of the run
+table) are listed below, in cycles from that cycle. The bench also fails
+where a lane comes within 26 chips of the end of its known markers, the
+128 chips less the wait above.
+
+=========  ========  ======  ================  =====  =====
+``LANES``  Channels  Passes  First pass start  Run    Bound
+=========  ========  ======  ================  =====  =====
+4          1         1       43                2,102  2,195
+4          12        3       109               6,277  6,289
+7          1         1       44                2,103  2,276
+7          7         1       172               2,261  2,276
+7          12        2       172               4,298  4,323
+=========  ========  ======  ================  =====  =====
+
+With the four lanes of this design twelve channels thus take about 2,092
+cycles a pass, and 2,149 with seven lanes. The goal holds the cycles per pass
+to 2,150 and the passes to ceil(12 / LANES).
 
 Completion sets ``IRQ_STATUS.verify_done`` and clears ``STATUS.busy``.
 ``CMD.start`` while busy or with no valid snapshot is ignored.
@@ -604,25 +637,27 @@ link_control       fe_clk / core_clk   link hold handshake, crossing resets     
 snapshot_writer    core_clk            epoch acceptance, 2,046-word store, bank flags       300         550
 snapshot_reader    core_clk            bank macro inputs, 4:1 read mux and capture          900         1,310
                                        register per bank, broadcast register
-marker_gen         core_clk            AES-128 counter mode, one round a cycle, markers     9,500       17,850
-marker_fifo        core_clk            per-lane marker chips in chip order                  350 each    1,170 each
+marker_gen         core_clk            AES-128 counter mode, one round a cycle, markers     9,500       18,060
+marker_fifo        core_clk            per-lane marker chips in chip order                  350 each    2,270 each
 replay_lane        core_clk            carrier and code phases, wipe-off, four              3,300 each  9,790 each
                                        accumulators with mod-3 residues
-stat_unit          core_clk            16 x 16 multiplier, projection, threshold            1,500       3,090
+stat_unit          core_clk            16 x 16 multiplier, projection, threshold            1,500       3,030
 reg_port           core_clk            four-phase handshake, registers, interrupt           1,200       1,450
-sequencer          core_clk            passes, table arbitration, write-back                800         3,730
+sequencer          core_clk            passes, table arbitration, write-back                800         3,770
 others             core_clk / fe_clk   clock gates and muxes, reset synchronizers,          not listed  80
                                        SRAM wrappers, top-level cells
-Total                                                                                       31,650      75,432
+Total                                                                                       31,650      80,031
 =================  ==================  ===================================================  ==========  ===========
 
-The corrected planned size of the four-lane design is about 76,000 cells
-(75,432 synthesized), against the requirements' estimate of about 38,000. The
-four lanes with their marker FIFOs take 43,848 of these cells against the
-plan's 14,600, and the marker generator 17,846 against 9,500.
+The corrected planned size of the four-lane design is about 76,000 cells,
+against the requirements' estimate of about 38,000, and the current RTL
+synthesizes to 80,031. The four lanes with their marker FIFOs take 48,252 of
+these cells against the plan's 14,600, and the marker generator 18,062
+against 9,500. A marker FIFO takes about 2,270 cells, most of them in its 26
+entries of 11 bits and their read multiplexers.
 
-A lane with its marker FIFO synthesizes to 10,950 cells (Trial synthesis and
-lane count, section Cells of one lane). Of the lane's 9,796 cells, the eight
+Of a lane's 9,796 cells (Trial synthesis and lane count, section Cells of
+one lane), the eight
 exact 32-bit carrier phases take 2,624, the adder trees with their mod-3
 residues 2,723 and the code phase with its window lookup 1,354, and 647 of
 its 777 registers load under an enable. The plan's 3,300 cells a lane became
@@ -651,10 +686,11 @@ cells the core is about 6.55 mm2, 2.80 mm wide and 2.34 mm tall. The outline
 is computed by the floorplan script from the synthesized netlist and is fixed
 at RTL freeze (flow/outline.tcl).
 
-The register-transfer design is frozen at the RTL of commit 311aa52. The
-outline that the frozen netlist gives at 46% starting utilization is listed
-below. After freeze, an RTL change needs a reason from a report, a review or
-a failing test.
+The outline is that of the netlist of the RTL frozen at commit 311aa52, at
+46.02% starting utilization, and is listed below. After freeze, an RTL change
+needs a reason from a report, a review or a failing test. The current RTL
+(commit 47099b5), whose marker queues were enlarged for a failing test with
+seven lanes, starts at 46.47% on the same outline (0.490 mm2 of cells).
 
 =========================  ========================  ====================
 Item                       Size                      Area
