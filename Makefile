@@ -162,6 +162,7 @@ ci_function:
 	$(call timed,scan reset,$(MAKE) --no-print-directory scan_reset)
 	$(call timed,lockstep,$(MAKE) --no-print-directory lockstep)
 	$(call timed,pass timing,$(MAKE) --no-print-directory pass_timing)
+	$(call timed,interface timing,$(MAKE) --no-print-directory interface_timing)
 
 # Unit clock gates stop while their units are idle, which the top-level
 # bench cannot see from the ports.
@@ -186,6 +187,13 @@ lockstep:
 .PHONY: pass_timing
 pass_timing:
 	tests/unit/top/run_pass_timing.sh
+
+# Register port latencies, host wait behind pass loads and write-back,
+# status, snapshot_done and fe_ready latencies, residue_test withdrawal and
+# CHANNEL_MASK 0, with four and seven lanes.
+.PHONY: interface_timing
+interface_timing:
+	tests/unit/top/run_interface_timing.sh
 
 # Surviving mutants proved equivalent, or shown to differ, at unit level.
 .PHONY: mutant_proofs

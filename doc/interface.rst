@@ -61,7 +61,9 @@ one cycle later for a table write and four cycles later for a table read when
 the table port is free. An access to the channel table waits for the table
 port (section 5). ``reg_ack`` falls one cycle after the synchronized
 ``reg_req`` falls. The host must not raise ``reg_req`` again before it sees
-``reg_ack`` low.
+``reg_ack`` low. The interface-timing bench (``make interface_timing``)
+checks these latencies, the bounds below and the wait of section 5 with four
+and seven lanes; its figures are those of run W3 in the run table.
 
 The block's registers change ``reg_rdata`` one cycle before ``reg_ack``
 rises. At the pins both outputs are bounded only to one core period without
