@@ -50,7 +50,8 @@
       "+test=core_reset",
       "+test=fe_reset",
       "+test=both_resets",
-      "+test=fifo_depth"
+      "+test=fifo_depth",
+      "+test=pass_start_push"
     ]
   },
   "spec": "doc/spec.rst",

@@ -433,30 +433,20 @@ def check_phases(case):
 
 
 # ---------------------------------------------------------------------------
-# Case: lockstep
+# Replay cases
 # ---------------------------------------------------------------------------
 
-# Twelve channels on one PRN, one code period and one window start reach
-# each keystream block together, so every lane asks the shared AES core for
-# it at once. The runs replay the snapshot of the workload case at its epoch:
-# only the table and the settings change from run to run. Each run has its
-# own key and EPOCH_DATA. The first LOCKSTEP_KEYS runs share one table, and
-# their keys are drawn until the marker of the window's first segment lies
-# on window chip k for run k, so that block 9 gives six window markers, the
-# most it can. The other runs have a common random c0 and random code rates.
-LOCKSTEP_C0        = 2472       # window chip 88 is chip 2,560, the first of block 10
-LOCKSTEP_RATE      = 4200
-LOCKSTEP_KEYS      = 8
-RATE_RUNS          = 4
-RATE_RANGE         = (4000, 4200)
-LOCKSTEP_LANES     = range(4, 8)
-LOCKSTEP_CANDIDATES = 8
-LOCKSTEP_THRESHOLD = 0
-PASSES_WORD        = 50
-LANE_PASSES_WORD   = 52         # words 52 to 55: PASSES with LANES = 4 to 7
+# A replay case holds verify runs on one capture of the workload stimulus,
+# each with its own table, key and EPOCH_DATA. Its expected words give
+# PASSES for every lane count in words 52 to 55.
+REPLAY_LANES      = range(4, 8)
+REPLAY_CANDIDATES = 8
+REPLAY_THRESHOLD  = 0
+PASSES_WORD       = 50
+LANE_PASSES_WORD  = 52
 
 
-class LockstepRun:
+class ReplayRun:
     def __init__(self, key, epoch_data, records, windows):
         self.key = key
         self.epoch_data = epoch_data
@@ -474,32 +464,33 @@ class LockstepRun:
         return table
 
 
-class LockstepCase:
-    def __init__(self, source, runs):
-        self.name = "lockstep"
+class ReplayCase:
+    def __init__(self, name, source, runs, mask):
+        self.name = name
         self.source = source
         self.epoch = source.epochs[0]
-        self.mask = 0xFFF
+        self.mask = mask
         self.runs = runs
         self.statistics = []
 
     def setup_words(self, run):
-        return (list(run.key) + [run.epoch_data, LOCKSTEP_THRESHOLD & 0xFFFFFFFF, self.mask, 1,
-                                 self.epoch, 0, 0, 0, LOCKSTEP_CANDIDATES, 0, 0, 0])
+        return (list(run.key) + [run.epoch_data, REPLAY_THRESHOLD & 0xFFFFFFFF, self.mask, 1,
+                                 self.epoch, 0, 0, 0, REPLAY_CANDIDATES, 0, 0, 0])
 
     def build(self):
         """Expected words of every run and candidate, from the model with every
         lane count. Channel results must not depend on it; PASSES does."""
-        snapshots = [fm.capture(self.source.x_i, self.source.x_q, self.epoch + candidate)
-                     for candidate in range(LOCKSTEP_CANDIDATES)]
+        self.snapshots = [fm.capture(self.source.x_i, self.source.x_q, self.epoch + candidate)
+                          for candidate in range(REPLAY_CANDIDATES)]
+        channels = bin(self.mask).count("1")
         self.expected = []
         self.lane_checks = 0
         for run in self.runs:
             table = run.table()
-            setup = fm.Setup(run.key, run.epoch_data, LOCKSTEP_THRESHOLD, self.mask)
-            for candidate, snapshot in enumerate(snapshots):
+            setup = fm.Setup(run.key, run.epoch_data, REPLAY_THRESHOLD, self.mask)
+            for candidate, snapshot in enumerate(self.snapshots):
                 # Every lane count on the first candidate, the design's on the rest
-                counts = LOCKSTEP_LANES if candidate == 0 else [fm.LANES]
+                counts = REPLAY_LANES if candidate == 0 else [fm.LANES]
                 by_lanes = {}
                 for lanes in counts:
                     result = fm.verify(table, setup, snapshot, lanes=lanes,
@@ -510,9 +501,9 @@ class LockstepCase:
                 for lanes, other in by_lanes.items():
                     assert other[:PASSES_WORD] == words[:PASSES_WORD], lanes
                     assert other[PASSES_WORD + 1:] == words[PASSES_WORD + 1:], lanes
-                    assert other[PASSES_WORD] == -(-fm.CHANNELS // lanes), lanes
+                    assert other[PASSES_WORD] == -(-channels // lanes), lanes
                 if candidate == 0:
-                    passes = [by_lanes[lanes][PASSES_WORD] for lanes in LOCKSTEP_LANES]
+                    passes = [by_lanes[lanes][PASSES_WORD] for lanes in REPLAY_LANES]
                 words = list(words)
                 words[LANE_PASSES_WORD:LANE_PASSES_WORD + len(passes)] = passes
                 self.expected += words
@@ -528,6 +519,25 @@ class LockstepCase:
         }
         return {f"{self.name}/{name}": "\n".join([HEADER] + body) + "\n"
                 for name, body in lines.items()}
+
+
+# ---------------------------------------------------------------------------
+# Case: lockstep
+# ---------------------------------------------------------------------------
+
+# Twelve channels on one PRN, one code period and one window start reach
+# each keystream block together, so every lane asks the shared AES core for
+# it at once. The runs replay the snapshot of the workload case at its epoch:
+# only the table and the settings change from run to run. Each run has its
+# own key and EPOCH_DATA. The first LOCKSTEP_KEYS runs share one table, and
+# their keys are drawn until the marker of the window's first segment lies
+# on window chip k for run k, so that block 9 gives six window markers, the
+# most it can. The other runs have a common random c0 and random code rates.
+LOCKSTEP_C0        = 2472       # window chip 88 is chip 2,560, the first of block 10
+LOCKSTEP_RATE      = 4200
+LOCKSTEP_KEYS      = 8
+RATE_RUNS          = 4
+RATE_RANGE         = (4000, 4200)
 
 
 def lockstep_case(source):
@@ -559,15 +569,15 @@ def lockstep_case(source):
     assert LOCKSTEP_KEYS <= fm.SEGMENT_CHIPS - LOCKSTEP_C0 % fm.SEGMENT_CHIPS
     for chip in range(LOCKSTEP_KEYS):
         while True:
-            run = LockstepRun(*new_key(), records, shared)
+            run = ReplayRun(*new_key(), records, shared)
             if first_marker(run) == chip:
                 break
         runs.append(run)
     for _ in range(RATE_RUNS):
         c0 = rng.randrange(fm.CODE_CHIPS)
         rates = [rng.randint(*RATE_RANGE) for _ in range(fm.CHANNELS)]
-        runs.append(LockstepRun(*new_key(), common_records(c0, rates, None), windows()))
-    return LockstepCase(source, runs)
+        runs.append(ReplayRun(*new_key(), common_records(c0, rates, None), windows()))
+    return ReplayCase("lockstep", source, runs, 0xFFF)
 
 
 def first_marker(run):
@@ -605,11 +615,109 @@ def check_lockstep(case):
         assert int(is_marker[:88].sum()) == 6
 
     # Every channel of every run is reported, with PASSES for each lane count.
-    for block in range(len(case.runs) * LOCKSTEP_CANDIDATES):
+    for block in range(len(case.runs) * REPLAY_CANDIDATES):
         words = case.expected[64 * block:64 * block + 64]
         assert all(words[4 * channel] & 1 for channel in range(fm.CHANNELS))
         assert words[LANE_PASSES_WORD:LANE_PASSES_WORD + 4] == [3, 3, 2, 2]
-    assert case.lane_checks == len(case.runs) * (LOCKSTEP_CANDIDATES + len(LOCKSTEP_LANES) - 1)
+    assert case.lane_checks == len(case.runs) * (REPLAY_CANDIDATES + len(REPLAY_LANES) - 1)
+
+
+# ---------------------------------------------------------------------------
+# Case: pass_start_push
+# ---------------------------------------------------------------------------
+
+# In each run the marker generator pushes a marker of the next pass into one
+# lane's queue in the pass_start cycle, so the queue must write it straight
+# into the current ring. The cycle timing that leads there is not in the
+# model. The keys, EPOCH_DATA and the c0, PRN and code period of channels 0
+# to 3 were therefore found by a search in RTL simulation of the four-lane
+# design, which also gave the marker pushed in that cycle: its lane, its
+# queue entry and its window chip. That timing depends only on these fields
+# and on the order of the record loads. The other record fields and the code
+# windows are drawn here.
+PASS_START_MASK = 0x00F
+PASS_START_RUNS = (
+    # key, EPOCH_DATA, (c0, PRN, period) of channels 0 to 3, (lane, entry, chip)
+    ((0xF2097190, 0xFC2BF0EA, 0xE7857B88, 0xEDAC94C7), 0xFE156653,
+     (( 4716, 23, 0x52943615), ( 2316, 59, 0xEBC4FECB),
+      ( 4222, 52, 0x4344FA0C), ( 6976, 52, 0xCAA283BD)), (1, 9, 152)),
+    ((0xE13EDCE8, 0x97C6926B, 0x2D286447, 0x6D46F93E), 0x37AF1629,
+     (( 4681, 13, 0x1FDAA3FE), ( 4466, 32, 0xEC122A19),
+      ( 8483, 54, 0xAC876EE2), ( 4720, 59, 0xB6699F38)), (0, 9, 154)),
+    ((0xA4C2B6CA, 0x3E750D51, 0x531B22F3, 0x5F62DDC3), 0x65E732EA,
+     (( 7464, 55, 0x736B52E4), ( 9727,  4, 0x10A534FF),
+      ( 4217,  7, 0x3FC78A59), ( 1858, 61, 0xF38EDB7D)), (2, 8, 143)),
+    ((0x013E2ECA, 0x45C837FB, 0x6C90B710, 0x9584CF0B), 0xC7F3351C,
+     ((  505, 62, 0xA8865AB7), ( 4298, 26, 0x1B19CF28),
+      (  763, 37, 0x2D98A1AB), ( 4953, 63, 0x2E4026B4)), (3, 9, 158)),
+    ((0x8404834E, 0xB08D101D, 0xDA977AB9, 0x1504E7F7), 0x22D6476D,
+     (( 6125, 63, 0x5DB8A0E8), ( 8063, 45, 0xA820EFD4),
+      ( 8220, 30, 0x83C1D3F4), ( 8272,  1, 0xA0A7FFEC)), (1, 8, 137)),
+)
+
+
+def pass_start_case(source):
+    rng = random.Random(505)
+    snapshots = [fm.capture(source.x_i, source.x_q, source.epochs[0] + candidate)
+                 for candidate in range(REPLAY_CANDIDATES)]
+    runs = []
+    for key, epoch_data, found, pushed in PASS_START_RUNS:
+        # The fields are drawn again while the pushed marker adds nothing to
+        # the results of some candidate, because a lane that missed it would
+        # then pass.
+        while True:
+            records = []
+            windows = []
+            for c0, prn, period in found:
+                record = random_record(rng, prn, c0=c0, rate=rng.randint(*RATE_RANGE))
+                record.period = period
+                record.prompt_i = fm.signed(rng.getrandbits(16), 16)
+                record.prompt_q = fm.signed(rng.getrandbits(16), 16)
+                records.append(record)
+                windows.append(np.array([rng.getrandbits(1) for _ in range(fm.WINDOW_CHIPS)],
+                                        dtype=np.int64))
+            run = ReplayRun(key, epoch_data, records, windows)
+            run.pushed = pushed
+            if pushed_marker_shows(run, snapshots):
+                break
+        runs.append(run)
+    return ReplayCase("pass_start_push", source, runs, PASS_START_MASK)
+
+
+def pushed_marker_shows(run, snapshots):
+    """True when a lane that reads the pushed marker as a code chip reports
+    other result words in every candidate."""
+    lane, entry, _ = run.pushed
+    record = run.records[lane]
+    is_marker, value = fm.channel_markers(run.keystream, record)
+    missed = is_marker.copy()
+    missed[np.flatnonzero(is_marker)[entry]] = False
+    for snapshot in snapshots:
+        words = []
+        for markers in (is_marker, missed):
+            result = fm.replay_lane(snapshot.words, run.windows[lane], markers, value, record,
+                                    snapshot.phi)
+            statistic = fm.projection(result, record)
+            words.append(fm.result_words(result, statistic, statistic < REPLAY_THRESHOLD))
+        if words[0] == words[1]:
+            return False
+    return True
+
+
+def check_pass_start(case):
+    assert fm.pass_groups(case.mask) == [list(range(fm.LANES))]
+    assert {run.pushed[0] for run in case.runs} == set(range(fm.LANES))
+    assert len({(run.key, run.epoch_data) for run in case.runs}) == len(case.runs)
+    for index, run in enumerate(case.runs):
+        lane, entry, chip = run.pushed
+        is_marker, _ = fm.channel_markers(run.keystream, run.records[lane])
+        assert int(np.flatnonzero(is_marker)[entry]) == chip, index
+        assert pushed_marker_shows(run, case.snapshots), index
+        for candidate in range(REPLAY_CANDIDATES):
+            block = 64 * (index * REPLAY_CANDIDATES + candidate)
+            words = case.expected[block:block + 64]
+            assert all(words[4 * channel] & 1 for channel in range(fm.LANES))
+            assert words[LANE_PASSES_WORD:LANE_PASSES_WORD + 4] == [1, 1, 1, 1]
 
 
 # ---------------------------------------------------------------------------
@@ -627,6 +735,9 @@ def build_cases():
         cases.append(case)
     case = lockstep_case(cases[0]).build()
     check_lockstep(case)
+    cases.append(case)
+    case = pass_start_case(cases[0]).build()
+    check_pass_start(case)
     cases.append(case)
     return cases
 
@@ -649,7 +760,7 @@ def summary(cases):
                              f"{max(values):14d}{THRESHOLD:12d}")
     for case in cases:
         for name, text in case.files().items():
-            lines.append(f"{name:24}{text.count(chr(10)):8d} lines")
+            lines.append(f"{name:30}{text.count(chr(10)):8d} lines")
     return "\n".join(lines)
 
 

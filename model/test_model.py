@@ -2,6 +2,8 @@
 # test_model.py : unit tests of the reference model and vectors
 # ===========================================================================
 
+import copy
+import dataclasses
 import functools
 import os
 import unittest
@@ -276,8 +278,8 @@ class CaseTest(unittest.TestCase):
         snapshot = fm.capture(case.source.x_i, case.source.x_q, case.epoch + candidate)
         for index in (0, gen_cases.LOCKSTEP_KEYS - 1, len(case.runs) - 1):
             run = case.runs[index]
-            setup = fm.Setup(run.key, run.epoch_data, gen_cases.LOCKSTEP_THRESHOLD, case.mask)
-            block = 64 * (index * gen_cases.LOCKSTEP_CANDIDATES + candidate)
+            setup = fm.Setup(run.key, run.epoch_data, gen_cases.REPLAY_THRESHOLD, case.mask)
+            block = 64 * (index * gen_cases.REPLAY_CANDIDATES + candidate)
             expected = case.expected[block:block + 64]
             self.assertEqual(expected[51], snapshot.tag)
             self.assertEqual(expected[50], 3)
@@ -288,6 +290,35 @@ class CaseTest(unittest.TestCase):
                 self.assertEqual(expected[52 + lanes - 4], run_result.passes)
                 self.assertEqual(words[:50] + words[51:52], expected[:50] + expected[51:52])
                 self.assertEqual(run_result.fault, 0)
+
+    def test_pass_start_runs(self):
+        case = built_cases()[4]
+        self.assertEqual(case.name, "pass_start_push")
+        gen_cases.check_pass_start(case)
+        candidate = 3
+        snapshot = case.snapshots[candidate]
+        for index, run in enumerate(case.runs):
+            setup = fm.Setup(run.key, run.epoch_data, gen_cases.REPLAY_THRESHOLD, case.mask)
+            block = 64 * (index * gen_cases.REPLAY_CANDIDATES + candidate)
+            words = fm.expected_words(fm.verify(run.table(), setup, snapshot), snapshot)
+            self.assertEqual(words[:52], case.expected[block:block + 52])
+
+    def test_pass_start_check_fails(self):
+        # Another queue entry than the one pushed in the pass_start cycle
+        case = copy.copy(built_cases()[4])
+        run = copy.copy(case.runs[0])
+        lane, entry, chip = run.pushed
+        run.pushed = (lane, entry - 1, chip)
+        case.runs = [run] + case.runs[1:]
+        with self.assertRaises(AssertionError):
+            gen_cases.check_pass_start(case)
+
+        # A constant input, which the BOC(1,1) replica cancels over every chip
+        run = copy.copy(built_cases()[4].runs[0])
+        record = dataclasses.replace(run.records[lane], rate=4096, fraction=0, theta=0, carrier=0)
+        run.records = run.records[:lane] + [record] + run.records[lane + 1:]
+        flat = fm.Snapshot(0, 0, 0, [0] * fm.SNAPSHOT_WORDS)
+        self.assertFalse(gen_cases.pushed_marker_shows(run, [flat]))
 
     def test_committed_files_are_current(self):
         files = gen_cases.generate(built_cases())

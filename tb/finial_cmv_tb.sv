@@ -1160,81 +1160,83 @@ module finial_cmv_tb #(
   endtask
 
   // -------------------------------------------------------------------------
-  // Lockstep runs
+  // Replay runs
   // -------------------------------------------------------------------------
 
-  // tests/cases/lockstep holds verify runs on the snapshot of the workload
-  // case, one after the other: a table image, 16 setup words and the expected
-  // words of NC candidates per run. Words 52 to 55 of an expected block give
-  // PASSES with LANES = 4 to 7.
-  localparam int LOCKSTEP_RUNS    = 32;
+  // tests/cases/lockstep and tests/cases/pass_start_push hold verify runs on
+  // the snapshot of the workload case, one after the other: a table image,
+  // 16 setup words and the expected words of NC candidates per run. Words 52
+  // to 55 of an expected block give PASSES with LANES = 4 to 7.
+  localparam int REPLAY_RUNS      = 32;
   localparam int LANE_PASSES_WORD = 52;
 
-  logic [32:0] lockstep_tables   [0:LOCKSTEP_RUNS*TABLE_WORDS-1];
-  logic [32:0] lockstep_setups   [0:LOCKSTEP_RUNS*16-1];
-  logic [32:0] lockstep_expected [0:LOCKSTEP_RUNS*16*64-1];
-  int          lockstep_runs = 0;
-  int          lockstep_first [0:LOCKSTEP_RUNS-1];
+  logic [32:0] replay_tables   [0:REPLAY_RUNS*TABLE_WORDS-1];
+  logic [32:0] replay_setups   [0:REPLAY_RUNS*16-1];
+  logic [32:0] replay_expected [0:REPLAY_RUNS*16*64-1];
+  int          replay_runs = 0;
+  int          replay_first [0:REPLAY_RUNS-1];
+  string       replay_name = "";
 
-  task automatic load_lockstep();
+  task automatic load_replay(input string name);
     string folder;
     int    words;
     int    count;
-    folder = "tests/cases/lockstep/";
-    for (int index = 0; index < LOCKSTEP_RUNS * TABLE_WORDS; index++)
-      lockstep_tables[index] = 33'h1_0000_0000;
-    for (int index = 0; index < LOCKSTEP_RUNS * 16; index++)
-      lockstep_setups[index] = 33'h1_0000_0000;
-    for (int index = 0; index < LOCKSTEP_RUNS * 16 * 64; index++)
-      lockstep_expected[index] = 33'h1_0000_0000;
-    $readmemh({folder, "table.hex"}, lockstep_tables);
-    $readmemh({folder, "setup.hex"}, lockstep_setups);
-    $readmemh({folder, "expected.hex"}, lockstep_expected);
+    replay_name = name;
+    folder = {"tests/cases/", name, "/"};
+    for (int index = 0; index < REPLAY_RUNS * TABLE_WORDS; index++)
+      replay_tables[index] = 33'h1_0000_0000;
+    for (int index = 0; index < REPLAY_RUNS * 16; index++)
+      replay_setups[index] = 33'h1_0000_0000;
+    for (int index = 0; index < REPLAY_RUNS * 16 * 64; index++)
+      replay_expected[index] = 33'h1_0000_0000;
+    $readmemh({folder, "table.hex"}, replay_tables);
+    $readmemh({folder, "setup.hex"}, replay_setups);
+    $readmemh({folder, "expected.hex"}, replay_expected);
 
-    lockstep_runs = 0;
-    while (lockstep_runs < LOCKSTEP_RUNS && !lockstep_setups[16 * lockstep_runs + 15][32])
-      lockstep_runs++;
-    if (lockstep_runs == 0)
+    replay_runs = 0;
+    while (replay_runs < REPLAY_RUNS && !replay_setups[16 * replay_runs + 15][32])
+      replay_runs++;
+    if (replay_runs == 0)
       fail($sformatf("%ssetup.hex holds no run", folder));
     words = 0;
-    for (int run = 0; run < lockstep_runs; run++) begin
-      lockstep_first[run] = words;
-      count = int'(lockstep_setups[16 * run + 12][31:0]);
+    for (int run = 0; run < replay_runs; run++) begin
+      replay_first[run] = words;
+      count = int'(replay_setups[16 * run + 12][31:0]);
       if (count < 1 || count > 16) begin
         fail($sformatf("%ssetup.hex: run %0d has %0d candidates", folder, run, count));
         break;
       end
       words += 64 * count;
-      if (lockstep_tables[TABLE_WORDS * run + TABLE_WORDS - 1][32])
+      if (replay_tables[TABLE_WORDS * run + TABLE_WORDS - 1][32])
         fail($sformatf("%stable.hex has no table for run %0d", folder, run));
-      if (lockstep_expected[words - 1][32])
+      if (replay_expected[words - 1][32])
         fail($sformatf("%sexpected.hex has too few words for run %0d", folder, run));
     end
     if (failures != 0)
       finish_run();
-    $display("lockstep: %0d runs", lockstep_runs);
+    $display("%s: %0d runs", name, replay_runs);
   endtask
 
-  // Makes a lockstep run the loaded case: table image, setup and expected words.
-  task automatic select_lockstep_run(input int run);
+  // Makes a replay run the loaded case: table image, setup and expected words.
+  task automatic select_replay_run(input int run);
     for (int word = 0; word < TABLE_WORDS; word++)
-      table_image[word] = lockstep_tables[TABLE_WORDS * run + word];
+      table_image[word] = replay_tables[TABLE_WORDS * run + word];
     for (int word = 0; word < 16; word++)
-      setup_words[word] = lockstep_setups[16 * run + word];
+      setup_words[word] = replay_setups[16 * run + word];
     case_mask        = setup_words[6][31:0];
     captures         = int'(setup_words[7][31:0]);
     capture_epoch[0] = int'(setup_words[8][31:0]);
     candidates       = int'(setup_words[12][31:0]);
     residue_mask     = setup_words[13][31:0];
     for (int word = 0; word < 64 * candidates; word++)
-      expected_words[word] = lockstep_expected[lockstep_first[run] + word];
+      expected_words[word] = replay_expected[replay_first[run] + word];
   endtask
 
   // Compares every channel of the run, and ALARM, FAULT and PASSES, with the
   // expected words of the candidate that the tag selects, PASSES with the
   // lane count of the design. Returns the number of wrong channels, or
   // CHANNELS + 1 for a wrong register alone.
-  task automatic compare_lockstep(input int run, input logic [31:0] tag, output int wrong);
+  task automatic compare_replay(input int run, input logic [31:0] tag, output int wrong);
     logic [31:0] value [4];
     logic [31:0] alarm;
     logic [31:0] fault;
@@ -1249,7 +1251,7 @@ module finial_cmv_tb #(
     if (base < 0)
       return;
     if (expected_words[base + 51][31:0] !== tag)
-      fail($sformatf("lockstep run %0d: expected word 51 is %08h, SNAPSHOT_TAG %08h", run, expected_words[base + 51][31:0], tag));
+      fail($sformatf("%s run %0d: expected word 51 is %08h, SNAPSHOT_TAG %08h", replay_name, run, expected_words[base + 51][31:0], tag));
 
     for (int channel = 0; channel < CHANNELS; channel++)
       if (case_mask[channel]) begin
@@ -1261,8 +1263,8 @@ module finial_cmv_tb #(
         if (differs) begin
           wrong++;
           channels = {channels, $sformatf(" %0d", channel)};
-          $display("error: lockstep run %0d channel %0d: words 6 to 9 read %08h %08h %08h %08h, expected %08h %08h %08h %08h",
-                   run, channel, value[0], value[1], value[2], value[3],
+          $display("error: %s run %0d channel %0d: words 6 to 9 read %08h %08h %08h %08h, expected %08h %08h %08h %08h",
+                   replay_name, run, channel, value[0], value[1], value[2], value[3],
                    expected_words[base + 4 * channel][31:0], expected_words[base + 4 * channel + 1][31:0],
                    expected_words[base + 4 * channel + 2][31:0], expected_words[base + 4 * channel + 3][31:0]);
         end
@@ -1274,21 +1276,23 @@ module finial_cmv_tb #(
     expected_passes = expected_words[base + LANE_PASSES_WORD + lanes - 4][31:0];
     if (alarm !== expected_words[base + 48][31:0] || fault !== expected_words[base + 49][31:0]
         || passes !== expected_passes) begin
-      $display("error: lockstep run %0d: ALARM %08h FAULT %08h PASSES %08h, expected %08h %08h %08h",
-               run, alarm, fault, passes, expected_words[base + 48][31:0], expected_words[base + 49][31:0],
+      $display("error: %s run %0d: ALARM %08h FAULT %08h PASSES %08h, expected %08h %08h %08h",
+               replay_name, run, alarm, fault, passes, expected_words[base + 48][31:0], expected_words[base + 49][31:0],
                expected_passes);
       if (wrong == 0)
         wrong = CHANNELS + 1;
     end
-    $display("lockstep run %0d: key %08h%08h%08h%08h, EPOCH_DATA %08h, candidate %0d, FAULT %03h, %0d channels, %0d wrong%s",
-             run, setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], setup_words[3][31:0],
+    $display("%s run %0d: key %08h%08h%08h%08h, EPOCH_DATA %08h, candidate %0d, FAULT %03h, %0d channels, %0d wrong%s",
+             replay_name, run, setup_words[0][31:0], setup_words[1][31:0], setup_words[2][31:0], setup_words[3][31:0],
              setup_words[4][31:0], base / 64, fault[11:0], count_ones(case_mask & 32'hFFF),
              wrong > CHANNELS ? 0 : wrong, channels);
   endtask
 
   // Every run replays one capture of the workload stimulus with its own
   // table, key and EPOCH_DATA. All runs are compared before the test fails.
-  task automatic test_lockstep();
+  // Each pass_start_push run makes one lane take a next-pass marker in the
+  // pass_start cycle, with four lanes only, and the bench cannot see that.
+  task automatic test_replay(input string name);
     logic [31:0] tag;
     int          epoch;
     int          cycles;
@@ -1298,39 +1302,39 @@ module finial_cmv_tb #(
     string       summary;
     load_case("workload");
     epoch = capture_epoch[0];
-    load_lockstep();
+    load_replay(name);
     start_stream();
     if (lanes != LANES)
       fail($sformatf("ID reports %0d lanes, the bench is built for %0d", lanes, LANES));
     enable_capture();
-    select_lockstep_run(0);
+    select_replay_run(0);
     capture_at(epoch, TABLE_LOAD, tag);
     wrong_runs     = 0;
     wrong_channels = 0;
     summary        = "";
-    for (int run = 0; run < lockstep_runs; run++) begin
-      select_lockstep_run(run);
+    for (int run = 0; run < replay_runs; run++) begin
+      select_replay_run(run);
       if (captures != 1 || capture_epoch[0] != epoch || residue_mask != 0) begin
-        fail($sformatf("lockstep run %0d: setup for %0d capture(s) at x[%0d], residue mask %h; the capture is one at x[%0d]",
-                       run, captures, capture_epoch[0], residue_mask, epoch));
+        fail($sformatf("%s run %0d: setup for %0d capture(s) at x[%0d], residue mask %h; the capture is one at x[%0d]",
+                       name, run, captures, capture_epoch[0], residue_mask, epoch));
         continue;
       end
       if (run > 0)
         load_table();
       write_setup();
       verify_run(cycles);
-      $display("lockstep run %0d: verify run of %0d cycles", run, cycles);
-      compare_lockstep(run, tag, wrong);
+      $display("%s run %0d: verify run of %0d cycles", name, run, cycles);
+      compare_replay(run, tag, wrong);
       if (wrong > 0) begin
         wrong_runs++;
         wrong_channels += wrong > CHANNELS ? 0 : wrong;
         summary = {summary, $sformatf(" %0d", run)};
       end
     end
-    $display("lockstep: %0d of %0d runs wrong, %0d channels wrong, LANES %0d", wrong_runs, lockstep_runs,
+    $display("%s: %0d of %0d runs wrong, %0d channels wrong, LANES %0d", name, wrong_runs, replay_runs,
              wrong_channels, lanes);
     if (wrong_runs > 0)
-      fail($sformatf("lockstep: %0d of %0d runs wrong (runs%s), %0d channels wrong", wrong_runs, lockstep_runs,
+      fail($sformatf("%s: %0d of %0d runs wrong (runs%s), %0d channels wrong", name, wrong_runs, replay_runs,
                      summary, wrong_channels));
     expect_outputs("after the last run");
   endtask
@@ -2605,18 +2609,19 @@ module finial_cmv_tb #(
     fe_rst_n   = test_name == "core_reset";
 
     case (test_name)
-      "workload":    watchdog_ns = 2.5e6;
-      "markers":     watchdog_ns = 2.0e6;
-      "phases":      watchdog_ns = 6.0e6;
-      "registers":   watchdog_ns = 1.0e6;
-      "run_writes":  watchdog_ns = 2.5e6;
-      "banks":       watchdog_ns = 4.5e6;
-      "core_reset":  watchdog_ns = 5.0e6;
-      "fe_reset":    watchdog_ns = 4.0e6;
-      "both_resets": watchdog_ns = 6.0e6;
-      "fifo_depth":  watchdog_ns = 2.5e6;
-      "lockstep":    watchdog_ns = 8.0e6;
-      default:       watchdog_ns = 1.0e3;
+      "workload":        watchdog_ns = 2.5e6;
+      "markers":         watchdog_ns = 2.0e6;
+      "phases":          watchdog_ns = 6.0e6;
+      "registers":       watchdog_ns = 1.0e6;
+      "run_writes":      watchdog_ns = 2.5e6;
+      "banks":           watchdog_ns = 4.5e6;
+      "core_reset":      watchdog_ns = 5.0e6;
+      "fe_reset":        watchdog_ns = 4.0e6;
+      "both_resets":     watchdog_ns = 6.0e6;
+      "fifo_depth":      watchdog_ns = 2.5e6;
+      "lockstep":        watchdog_ns = 8.0e6;
+      "pass_start_push": watchdog_ns = 3.0e6;
+      default:           watchdog_ns = 1.0e3;
     endcase
 
     fork
@@ -2628,18 +2633,19 @@ module finial_cmv_tb #(
     join_none
 
     case (test_name)
-      "workload":    test_workload();
-      "markers":     test_markers();
-      "phases":      test_case_captures("phases");
-      "registers":   test_registers();
-      "run_writes":  test_run_writes();
-      "banks":       test_banks();
-      "core_reset":  test_core_reset();
-      "fe_reset":    test_fe_reset();
-      "both_resets": test_both_resets();
-      "fifo_depth":  test_fifo_depth();
-      "lockstep":    test_lockstep();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "markers":         test_markers();
+      "phases":          test_case_captures("phases");
+      "registers":       test_registers();
+      "run_writes":      test_run_writes();
+      "banks":           test_banks();
+      "core_reset":      test_core_reset();
+      "fe_reset":        test_fe_reset();
+      "both_resets":     test_both_resets();
+      "fifo_depth":      test_fifo_depth();
+      "lockstep":        test_replay("lockstep");
+      "pass_start_push": test_replay("pass_start_push");
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();

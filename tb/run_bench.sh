@@ -16,7 +16,7 @@ if [ "$lanes" != 4 ]; then
 fi
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 period_ns=13.333
-tests=(workload markers phases registers run_writes banks core_reset fe_reset both_resets fifo_depth lockstep)
+tests=(workload markers phases registers run_writes banks core_reset fe_reset both_resets fifo_depth lockstep pass_start_push)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
