@@ -330,6 +330,30 @@ foreach inst [$block getInsts] {
         lappend changed [$inst getBBox]
     }
 }
+# The routing stage's antenna diodes ignore the padding beside conb_1 (in
+# run S11 a diode sat between two tie cells), so a placed cell inside that
+# padding is legalized with the changed cells.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+foreach tie [$block getInsts] {
+    if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    set box [$tie getBBox]
+    set left  [expr {[$box xMin] - $site_width}]
+    set right [expr {[$box xMax] + $site_width}]
+    if {![dict exists $row_cells [$box yMin]]} continue
+    foreach cell [dict get $row_cells [$box yMin]] {
+        lassign $cell x_min x_max inst
+        if {$inst eq $tie || $x_max <= $left || $x_min >= $right} continue
+        lappend changed [$inst getBBox]
+        puts "eco $mode: [$inst getName] inside the padding of [$tie getName], legalized"
+    }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
