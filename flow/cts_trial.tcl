@@ -53,17 +53,22 @@ proc move_loads {from_net to_net {keep {}}} {
 # Roots
 # ===========================================================================
 # Each clock mux drives only cells beside it: the mux is weak, and a long
-# wire behind it cost 1 ns at ss. The logic root is a clkbuf_16, whose
-# input is a fifth of a clkinv_16's, so that the mux and every branch on
-# it switch sooner. The trunk root stays a clkinv_16, because a buffer there
-# costs the trunk a stage to keep its inversions even.
+# wire behind it cost 1 ns at ss. The core_clk mux drives one clkbuf_16
+# beside it, which drives the roots and the unit clock gates: in run S11
+# the mux drove them itself (0.098 pF), took 0.63 ns at ss and gave the
+# gates 0.45 ns of input slew. The logic root is a clkbuf_16 too, whose
+# input is a fifth of a clkinv_16's. The trunk root stays a clkinv_16,
+# because a buffer there costs the trunk a stage to keep its inversions
+# even.
 set core_mux [$block findInst u_core_clk_mux/u_cell]
 set fe_mux   [$block findInst u_fe_clk_mux/u_cell]
 lassign [$core_mux getLocation] mux_x mux_y
 set mux_x [um $mux_x]
 set mux_y [um $mux_y]
 
-set core_root  [[$core_mux findITerm X] getNet]
+set mux_net   [[$core_mux findITerm X] getNet]
+set core_root [clock_buffer core_clk_root $mux_x [expr {$mux_y - 6}] $mux_net]
+move_loads $mux_net $core_root $trunk_cells
 set logic_net  [clock_buffer core_clk_logic_root [expr {$mux_x + 12}] [expr {$mux_y - 3}] $core_root]
 set trunk_net  [clock_cell core_clk_trunk_root $inverter_master [expr {$mux_x - 12}] [expr {$mux_y - 3}] $core_root]
 move_loads $core_root $logic_net $trunk_cells
@@ -365,6 +370,27 @@ foreach {register_net tap_net} $quad_register_nets {
 foreach net $gated_nets {
     lassign [build_tree $net [string map {_net {}} [$net getName]] 1] levels inverting
     puts "tree below [$net getName]: $levels levels, $inverting inverting"
+}
+
+# Each top driver of a gated tree takes a clkbuf_16 of its own beside the
+# branch cell, as those of the logic tree do beside the logic root. In run
+# S11 lane 3's branch cell drove about 2 mm of wire to its six top drivers
+# (0.615 pF): 0.56 ns in the branch cell and 0.57 ns in the slow-edged
+# stage after it at ss, which made lane 3 the latest group that all others
+# were delayed to, and its extracted net read 0.766 ns of slew.
+foreach net $gated_nets {
+    set branch [[$net getFirstOutput] getInst]
+    lassign [$branch getLocation] branch_x branch_y
+    set tops [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set index 0
+    foreach iterm $tops {
+        set top_net [clock_buffer [$branch getName]_top_$index \
+            [um $branch_x] [expr {[um $branch_y] - 3 * ($index + 1)}] $net]
+        $iterm disconnect
+        $iterm connect $top_net
+        incr index
+    }
+    puts "tops below [$net getName]: [llength $tops]"
 }
 global_connect
 
@@ -677,8 +703,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # final clkbuf_4. The stages bring the capture flops to the fe_clk tree,
 # which keeps its skew and the hold of the retiming flops as they were.
 # The falling-edge flops come about 0.3 ns after the rising ones (the mux's
-# slower falling edge and their inverter), so the rising ones aim 0.3 ns
-# below the tree's latest sink, but no earlier than its earliest.
+# slower falling edge and their inverter), so the rising ones aim at the
+# tree's earliest sink and the falling ones land inside its spread. Aimed
+# 0.3 ns below its latest sink instead, in run S11 they stood there at the
+# placement estimate, but the extracted tree came 0.16 to 0.2 ns earlier
+# while the capture branch, all cell delay, stayed: the falling ones read
+# 2.70 ns against the tree's 2.16 to 2.43, 0.539 ns of skew at ss.
 set capture_final [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 set capture_stage [$db findMaster sky130_fd_sc_hd__clkbuf_1]
 set capture_stages 0
@@ -746,11 +776,14 @@ set tree_mean  [mean_rise_arrival $tree_pins]
 set tree_times [lmap pin $tree_pins {get_property $pin arrival_max_rise}]
 set tree_min   [tcl::mathfunc::min {*}$tree_times]
 set tree_max   [tcl::mathfunc::max {*}$tree_times]
-set capture_target [expr {max($tree_min, $tree_max - 0.3)}]
+set capture_target $tree_min
 set before         [capture_mean]
 
-# One stage first, to measure it, then all but the last fraction of a stage,
-# then the rest on the step measured so far
+# One stage first, to measure it, then all but the last stage and fraction
+# of one, then the rest on the step measured so far. The stages after the
+# first come slower than it: in run S11 the first took 0.159 ns and the
+# next nine 0.178 ns each, so that nine of them, all but the fraction,
+# overshot the target by 0.11 ns, and no later round takes a stage out.
 for {set round 1} {$round <= 3} {incr round} {
     set mean [capture_mean]
     if {$round == 1} {
@@ -758,7 +791,7 @@ for {set round 1} {$round <= 3} {incr round} {
     } else {
         set step [expr {$capture_stages > 0 ? ($mean - $before) / $capture_stages : 0.0}]
         set count [expr {$step > 0.05 ? ($capture_target - $mean) / $step : 0.0}]
-        set stages [expr {max(0, int($round == 2 ? floor($count) : round($count)))}]
+        set stages [expr {max(0, int($round == 2 ? floor($count) - 1 : round($count)))}]
     }
     puts [format "capture round %d: clock %.3f ns, fe_clk tree %.3f to %.3f ns, target %.3f ns, %d stages" \
         $round $mean $tree_min $tree_max $capture_target $stages]
