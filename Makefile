@@ -163,6 +163,7 @@ ci_function:
 	$(call timed,lockstep,$(MAKE) --no-print-directory lockstep)
 	$(call timed,pass timing,$(MAKE) --no-print-directory pass_timing)
 	$(call timed,interface timing,$(MAKE) --no-print-directory interface_timing)
+	$(call timed,eco verdict,$(MAKE) --no-print-directory eco_verdict)
 
 # Unit clock gates stop while their units are idle, which the top-level
 # bench cannot see from the ports.
@@ -194,6 +195,12 @@ pass_timing:
 .PHONY: interface_timing
 interface_timing:
 	tests/unit/top/run_interface_timing.sh
+
+# The ECO stage's verdict on written status lines: one passing case, and
+# one failing case for each of its rules.
+.PHONY: eco_verdict
+eco_verdict:
+	tests/unit/flow/run_eco_verdict.sh
 
 # Surviving mutants proved equivalent, or shown to differ, at unit level.
 .PHONY: mutant_proofs

@@ -94,15 +94,17 @@ proc db_iterm {name} {
     return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
 
-# Pins over their slew or capacitance limit on nets that are not clock
-# nets. Clock nets are cut by the step below, never by the resizer, so
-# only these call for a repair of the design.
-proc signal_violations {} {
+# Pins over their slew or capacitance limit, as a count on nets that are
+# not clock nets and a count on clock nets. Clock nets are cut by the step
+# below, never by the resizer, so only the first calls for a repair of the
+# design.
+proc limit_violations_by_kind {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set block [ord::get_db_block]
     set count 0
+    set clock_count 0
     set seen {}
     foreach line [split $text "\n"] {
         if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
@@ -116,13 +118,16 @@ proc signal_violations {} {
         } else {
             set net [$iterm getNet]
         }
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            incr clock_count
+            continue
+        }
         incr count
     }
     if {[regexp -all {\(VIOLATED\)} $text] > 0 && [dict size $seen] == 0} {
         error "eco: violation lines of report_check_types not parsed"
     }
-    return $count
+    return [list $count $clock_count]
 }
 
 proc worst_slack {path_delay scene} {
@@ -132,10 +137,11 @@ proc worst_slack {path_delay scene} {
 
 proc status {label} {
     lassign [limit_violations] slew_over cap_over
-    set signal_over [signal_violations]
+    lassign [limit_violations_by_kind] signal_over clock_pins_over
     puts [format "eco %s: %d pins over the slew limit, %d over the capacitance limit, %d of them on signal nets,\
-        setup ss %s, hold ss %s ff %s" \
-        $label $slew_over $cap_over $signal_over [worst_slack max ss] [worst_slack min ss] [worst_slack min ff]]
+        %d on clock nets, setup ss %s, hold ss %s ff %s" \
+        $label $slew_over $cap_over $signal_over $clock_pins_over \
+        [worst_slack max ss] [worst_slack min ss] [worst_slack min ff]]
     return [list $slew_over $cap_over $signal_over]
 }
 
