@@ -152,7 +152,10 @@ A1_ONLY_TRACE = ["clk", "rst_n", "pass_start", "word_valid", "word_last",
 # expect is the verdict the runner requires: proved or counterexample. Depth
 # counts solver steps, two to a clock cycle, because every clock is an input.
 # Controls start from zeros. Their counterexamples then hold for any start
-# state, and ABC shares the identical logic of both copies.
+# state, and ABC shares the identical logic of both copies. The two lane
+# proofs took 109 and 45 s alone, but 242 (undecided at a 240 s limit) and
+# 171 s in CI on a machine whose every core was busy (run C7), so their
+# limit is 600 s; a proof still undecided then fails.
 PROOFS = [
     {
         "name": "mutant_24_window_index",
@@ -161,7 +164,7 @@ PROOFS = [
         "helpers": "mutant_24.svh",
         "exempt": ["gold.window_index", "gold.s1_value_base", "gold.s1_value_following"],
         "mode": "prove", "engine": "smtbmc yices", "depth": 2,
-        "expect": "proved", "timeout": 240,
+        "expect": "proved", "timeout": 600,
     },
     {
         "name": "mutant_99_accumulated_fault",
@@ -170,7 +173,7 @@ PROOFS = [
         "copies": LANE_COPIES, "mutation": "accumulated_fault_valid_stuck",
         "helpers": "mutant_99.svh", "exempt": ["gold.accumulated_fault"],
         "mode": "prove", "engine": "smtbmc yices", "depth": 2,
-        "expect": "proved", "timeout": 240,
+        "expect": "proved", "timeout": 600,
     },
     {
         "name": "mutant_99_pass_order",
