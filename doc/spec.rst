@@ -754,9 +754,12 @@ mux, four clkbuf_16 stages of the trunk, a unit gate and a leaf buffer give
 about 2.8 ns at ss and 2.9 ns with the 5% derate, inside the 3.0 ns cap only
 if the trunk runs straight. The trunk is therefore built by script from the
 root down the middle gap and along each data channel to a tap at the centre
-of the quad's four macro clock pins, and to the logic regions. Unit clock gates sit at the heads
-of their branches, and nothing gates the macro clock pins or the bank capture
-registers (those use a data enable). Skew is held to 0.6 ns over every
+of the quad's four macro clock pins, and to the logic regions. One
+clkbuf_16 behind the mux drives the roots and the unit clock gates. Unit
+clock gates sit beside it at the heads of their branches, and each drives its
+unit through a clkinv_16 and one clkbuf_16 for each top driver of the unit's
+tree, so that no single wire runs over a whole unit. Nothing gates the macro
+clock pins or the bank capture registers (those use a data enable). Skew is held to 0.6 ns over every
 register and macro clock pin, and the macros are balanced with the registers
 so that snapshot reads and writes do not depend on skew between a macro and
 its neighbours.
@@ -769,7 +772,10 @@ corners. The target is about -0.2 ns at every corner, the centre of the 1.6 /
 1.6 ns window, with at most 0.4 ns of spread across the eight capture paths.
 The scan clock mux passes a falling edge about 0.2 ns later than a rising one
 at ss, so the capture branch uses matched-edge cells where it can, and the
-capture report gives the spread per edge and over all eight paths.
+capture report gives the spread per edge and over all eight paths. The
+falling-edge capture flops come about 0.3 ns after the rising ones, so the
+rising ones are aimed at the tree's earliest sink and the falling ones land
+inside the tree's spread.
 
 Register clock pins must see at most 150 ps of slew at tt. On the routed
 layouts a leaf's worst pin read 0.64 to 0.71 times its placement estimate at
