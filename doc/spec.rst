@@ -689,8 +689,7 @@ at RTL freeze (flow/outline.tcl).
 The outline is that of the netlist of the RTL frozen at commit 311aa52, at
 46.02% starting utilization, and is listed below. After freeze, an RTL change
 needs a reason from a report, a review or a failing test. The current RTL
-(commit 47099b5), whose marker queues were enlarged for a failing test with
-seven lanes, starts at 46.47% on the same outline (0.490 mm2 of cells).
+(commit 47099b5) starts at 46.47% on the same outline (0.490 mm2 of cells).
 
 =========================  ========================  ====================
 Item                       Size                      Area
